@@ -122,24 +122,22 @@ class LinkUnit:
                     self.close(time, code_error=True)
                 self.start(time)
                 return
-            if byte == code.K28_6 and self.state == IN_CHUNK:
-                self.end(time)
+            if byte == code.K28_6:
+                if self.state == IN_CHUNK:
+                    self.end(time)
+                elif self.state == IDLE:
+                    self.count("CODE_ERRORS")
                 return
-            self.framing_error(time)
+            self.count("CODE_ERRORS")
+            self.cut(time)
             return
 
+        # data and K28.6 of a cut chunk, up to the next K28.1, are dropped without counting
         if self.state == IN_CHUNK:
             self.chunks[-1].data.append(byte)
             self.chunks[-1].times.append(time)
-        else:
-            self.framing_error(time)
-
-    # the rest of a cut chunk, up to the next K28.1, is dropped without counting
-    def framing_error(self, time):
-        if self.state == DISCARD:
-            return
-        self.count("CODE_ERRORS")
-        self.cut(time)
+        elif self.state == IDLE:
+            self.count("CODE_ERRORS")
 
     def cut(self, time):
         if self.state == IN_CHUNK:
