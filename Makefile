@@ -1,0 +1,75 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+THREADS ?= 8
+LEVELS := ldec_group ldec_top
+CORNERS := slow typ fast
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+rtl_files = $(shell tclsh flow/lib/rtl_files.tcl $(1))
+views = build/ldec_group/ldec_group.lef $(foreach corner,$(CORNERS),build/ldec_group/ldec_group_$(corner).lib)
+block_views = $(if $(filter ldec_top,$(1)),$(views))
+library := flow/lib/paths.tcl flow/lib/init.tcl
+openroad = LEVEL=$* THREADS=$(THREADS) openroad -exit -no_init $(2) flow/lib/$(1).tcl > build/$*/$(1).log 2>&1 \
+  || { tail -20 build/$*/$(1).log; exit 1; }
+
+.PHONY: all flow-ci FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+all: place-ldec_top
+
+# stages redo when the content of their inputs changes
+build/%/synth.sum: FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ flow/lib/synth.tcl flow/lib/paths.tcl flow/abc.script flow/$*/setup.tcl $(call rtl_files,$*)
+
+build/%/floorplan.sum: build/%/synth.v FORCE
+	@scripts/stamp $@ $(library) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl \
+	  flow/$*/setup.tcl flow/$*/floorplan.tcl constraints/$*.sdc $< $(call block_views,$*)
+
+build/%/global_place.sum: build/%/floorplan.odb FORCE
+	@scripts/stamp $@ $(library) flow/lib/global_place.tcl flow/lib/scan.tcl flow/$*/setup.tcl constraints/$*.sdc $< $(call block_views,$*)
+
+build/%/detail_place.sum: build/%/global_place.odb FORCE
+	@scripts/stamp $@ $(library) flow/lib/detail_place.tcl flow/$*/setup.tcl constraints/$*.sdc $< $(call block_views,$*)
+
+build/ldec_group/abstract.sum: build/ldec_group/detail_place.odb FORCE
+	@scripts/stamp $@ $(library) flow/lib/abstract.tcl constraints/ldec_group.sdc $<
+
+build/%/synth.v: build/%/synth.sum
+	LEVEL=$* yosys -c flow/lib/synth.tcl > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
+
+build/%/floorplan.odb: build/%/floorplan.sum
+	$(call openroad,floorplan)
+
+build/%/global_place.odb: build/%/global_place.sum
+	$(call openroad,global_place)
+
+build/%/detail_place.odb: build/%/detail_place.sum
+	$(call openroad,detail_place)
+
+# partition views, one corner a session
+build/ldec_group/ldec_group.lef: build/ldec_group/abstract.sum
+	$(foreach corner,$(CORNERS),LEVEL=ldec_group CORNER=$(corner) openroad -exit -no_init flow/lib/abstract.tcl \
+	  > build/ldec_group/abstract_$(corner).log 2>&1 || { tail -20 build/ldec_group/abstract_$(corner).log; exit 1; };)
+
+build/ldec_group/ldec_group_%.lib: build/ldec_group/ldec_group.lef ;
+
+synth-%: build/%/synth.v ;
+floorplan-%: build/%/floorplan.odb ;
+global_place-%: build/%/global_place.odb ;
+place-%: build/%/detail_place.odb ;
+abstract-ldec_group: build/ldec_group/ldec_group.lef ;
+
+check-%: build/%/detail_place.odb
+	LEVEL=$* openroad -exit -no_init scripts/check_floorplan.tcl
+
+# partition through placement, held to its constraints, macros, supplies and floorplan
+flow-ci: build/ldec_group/detail_place.odb
+	LEVEL=ldec_group openroad -exit -no_init scripts/check_flow.tcl
+	LEVEL=ldec_group openroad -exit -no_init scripts/check_floorplan.tcl
+
+clean-%:
+	rm -rf build/$*

@@ -1,0 +1,19 @@
+source flow/lib/init.tcl
+read_stage global_place
+read_constraints
+set_dont_use $dont_use
+routing_layers
+
+detailed_placement
+
+# setup repair on placement parasitics, then legal again
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+global_connect
+report_stage detail_place
+write_db $build/detail_place.odb
