@@ -1,0 +1,188 @@
+module ldec_block_packer (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+  input  logic [3:0]    row_valid,
+  input  logic [1023:0] row_data,
+  input  logic [19:0]   row_index,
+  input  logic [3:0]    row_close,
+  output logic [3:0]    row_grant,
+  output logic          write_enable,
+  output logic [8:0]    write_address,
+  output logic [255:0]  write_data,
+  input  logic          release_valid,
+  input  logic [3:0]    release_block,
+  output logic          block_allocated,
+  output logic          queue_valid,
+  output logic [3:0]    queue_block,
+  output logic [4:0]    queue_last_row,
+  input  logic          queue_pop
+);
+
+  // free pool
+  logic [15:0] free_blocks;
+  logic        free_any;
+  logic [3:0]  free_first;
+
+  assign free_any = |free_blocks;
+
+  always_comb begin
+    free_first = '0;
+    for (int b = 15; b >= 0; b--) begin
+      if (free_blocks[b])
+        free_first = 4'(b);
+    end
+  end
+
+  // round robin among gatherers that can write
+  logic [3:0] request;
+  logic [1:0] last_served;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++)
+      request[g] = row_valid[g] && (row_index[5*g +: 5] != 5'd0 || free_any);
+  end
+
+  logic [1:0] chosen;
+  logic       grant_any;
+
+  always_comb begin
+    chosen    = last_served;
+    grant_any = 1'b0;
+    for (int step = 4; step >= 1; step--) begin
+      if (request[2'(last_served + 2'(step))]) begin
+        chosen    = 2'(last_served + 2'(step));
+        grant_any = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    row_grant = '0;
+    if (grant_any)
+      row_grant[chosen] = 1'b1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      last_served <= '0;
+    else if (grant_any)
+      last_served <= chosen;
+  end
+
+  // block of the granted row
+  logic [3:0] current_block [4];
+  logic [4:0] chosen_row;
+  logic       chosen_opens;
+  logic [3:0] chosen_block;
+
+  assign chosen_row      = row_index[5*chosen +: 5];
+  assign chosen_opens    = chosen_row == 5'd0;
+  assign chosen_block    = chosen_opens ? free_first : current_block[chosen];
+  assign block_allocated = grant_any && chosen_opens;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 4; g++)
+        current_block[g] <= '0;
+    end else if (grant_any) begin
+      current_block[chosen] <= chosen_block;
+    end
+  end
+
+  // a block freed in this cycle is allocated from the next one on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      free_blocks <= '1;
+    else begin
+      for (int b = 0; b < 16; b++) begin
+        if (release_valid && release_block == 4'(b))
+          free_blocks[b] <= 1'b1;
+        else if (block_allocated && free_first == 4'(b))
+          free_blocks[b] <= 1'b0;
+      end
+    end
+  end
+
+  // write register
+  logic write_clk;
+  logic write_close;
+
+  ldec_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (grant_any),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      write_enable <= 1'b0;
+    else
+      write_enable <= grant_any;
+  end
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address <= '0;
+      write_data    <= '0;
+      write_close   <= 1'b0;
+    end else begin
+      write_address <= {chosen_block, chosen_row};
+      write_data    <= row_data[256*chosen +: 256];
+      write_close   <= row_close[chosen];
+    end
+  end
+
+  // closed blocks in close order
+  logic [8:0] queue_entry [16];
+  logic [3:0] queue_write_pointer;
+  logic [3:0] queue_read_pointer;
+  logic [4:0] queue_count;
+  logic       queue_push;
+
+  assign queue_push = write_enable && write_close;
+
+  genvar e;
+  generate
+    for (e = 0; e < 16; e++) begin : g_entry
+      logic       entry_clk;
+      logic [8:0] stored;
+
+      ldec_clock_gate u_entry_gate (
+        .clk       (clk),
+        .enable    (queue_push && queue_write_pointer == 4'(e)),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n)
+          stored <= '0;
+        else
+          stored <= write_address;
+      end
+
+      assign queue_entry[e] = stored;
+    end
+  endgenerate
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_write_pointer <= '0;
+      queue_read_pointer  <= '0;
+      queue_count         <= '0;
+    end else begin
+      if (queue_push)
+        queue_write_pointer <= queue_write_pointer + 4'd1;
+      if (queue_pop)
+        queue_read_pointer <= queue_read_pointer + 4'd1;
+      queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
+    end
+  end
+
+  assign queue_valid    = queue_count != 5'd0;
+  assign queue_block    = queue_entry[queue_read_pointer][8:5];
+  assign queue_last_row = queue_entry[queue_read_pointer][4:0];
+
+endmodule
