@@ -1,0 +1,6 @@
+# tree builder settings; the kit's fanout limit of 8 binds the leaves as well
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_buffer_distance 100

@@ -1,0 +1,2 @@
+# edits on the frozen database, applied in order; none so far
+set eco_edits {}
