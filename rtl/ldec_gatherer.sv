@@ -313,7 +313,8 @@ module ldec_gatherer (
   genvar k;
   generate
     for (k = 0; k < 3; k++) begin : g_word
-      logic word_clk;
+      logic        word_clk;
+      logic [63:0] stored;
 
       ldec_clock_gate u_word_gate (
         .clk       (clk),
@@ -324,10 +325,12 @@ module ldec_gatherer (
 
       always_ff @(posedge word_clk or negedge rst_n) begin
         if (!rst_n)
-          assembly[64*k +: 64] <= '0;
+          stored <= '0;
         else
-          assembly[64*k +: 64] <= word_value;
+          stored <= word_value;
       end
+
+      assign assembly[64*k +: 64] = stored;
     end
   endgenerate
 
@@ -335,12 +338,10 @@ module ldec_gatherer (
   logic [255:0] row_next;
   logic         row_clk;
 
-  always_comb begin
-    row_next[63:0]    = position > 2'd0 ? assembly[63:0] : 64'd0;
-    row_next[127:64]  = position > 2'd1 ? assembly[127:64] : 64'd0;
-    row_next[191:128] = position > 2'd2 ? assembly[191:128] : 64'd0;
-    row_next[255:192] = position == 2'd3 ? word_value : 64'd0;
-  end
+  assign row_next[63:0]    = position > 2'd0 ? assembly[63:0] : 64'd0;
+  assign row_next[127:64]  = position > 2'd1 ? assembly[127:64] : 64'd0;
+  assign row_next[191:128] = position > 2'd2 ? assembly[191:128] : 64'd0;
+  assign row_next[255:192] = position == 2'd3 ? word_value : 64'd0;
 
   ldec_clock_gate u_row_gate (
     .clk       (clk),
