@@ -295,7 +295,7 @@ Block format
 
 The top gathers each partition's subchunks into its own open block. A block is 1024 bytes: 128 words of 64 bits in 32 rows of 256 bits. Word w lies in row w/4 on bits 64(w mod 4)+63 to 64(w mod 4) of ``host_data``.
 
-Word 0 is the header. Each subchunk follows as its data words and then a trailer word. A block is closed when it is full or when no word has been written to it for ``BLOCK_TIMEOUT`` cycles. The words after the last trailer of a closed block are zero (null trailers). A host parses a block backwards from word 127: it skips zero words, reads a trailer, steps back over ceil(byte_count/8) data words, and repeats until it reaches word 0.
+Word 0 is the header. Each subchunk follows as its data words and then a trailer word. A block is closed when it is full or when no word has been written to it for ``BLOCK_TIMEOUT`` cycles. A timeout that expires while a subchunk is only partly written closes the block after that subchunk's trailer. The words after the last trailer of a closed block are zero (null trailers). A host parses a block backwards from word 127: it skips zero words, reads a trailer, steps back over ceil(byte_count/8) data words, and repeats until it reaches word 0.
 
 A subchunk whose data and trailer do not fit in the rest of the block is split. The first part takes the data words that fit with its trailer in word 127, and the rest goes to the same group's next block. A subchunk is not started in a block with only one word left; that word is left zero.
 
@@ -468,4 +468,4 @@ Where a counter event and a register access meet in one cycle: a read returns th
 Scan
 ----
 
-In scan shift, ``scan_en`` and ``test_mode`` are 1 and every flip-flop lies on one of the 25 chains. ``test_mode`` bypasses the reset synchronisers, so that the raw resets reach the flip-flops, and ``scan_en`` opens every clock gate. Chains of the ``clk`` domain shift on ``clk``, the ring chains (4 at the top, 4 + 5k + 5 in group k) on ``ring_clk``.
+In scan shift, ``scan_en`` and ``test_mode`` are 1 and every flip-flop lies on one of the 25 chains. ``test_mode`` bypasses the reset synchronisers, so that the raw resets reach the flip-flops, and ``scan_en`` opens every clock gate. Chains 0 to 3 of the top and 5k + 5 to 5k + 8 of group k shift on ``clk``. Chain 4 of the top and chain 5k + 9 of group k shift on ``ring_clk``.
