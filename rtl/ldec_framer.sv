@@ -70,7 +70,7 @@ module ldec_framer (
     if (store)
       fifo_write_entry = {1'b0, lost_pending, 1'b0, first_pending, decoded_byte};
     else
-      fifo_write_entry = {1'b0, 1'b0, 1'b1, 1'b0, 5'd0, close_full, close_cut, close_end && !crc_good};
+      fifo_write_entry = {1'b0, lost_pending && first_pending, 1'b1, 1'b0, 5'd0, close_full, close_cut, close_end && !crc_good};
   end
 
   // chunk state
@@ -100,10 +100,11 @@ module ldec_framer (
       else if (store)
         first_pending <= 1'b0;
 
-      // a lost start leaves the framer discarding, so the next stored byte is a first byte
+      // a lost start leaves the framer discarding, so the next stored entry opens a chunk;
+      // the close of a chunk without bytes carries the flag instead
       if (start_lost)
         lost_pending <= 1'b1;
-      else if (store)
+      else if (store || (fifo_write && first_pending))
         lost_pending <= 1'b0;
 
       if (decoded_busy_on)
