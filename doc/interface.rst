@@ -162,7 +162,7 @@ A chunk ends in one of these ways:
      - ``truncated``
      - ``TRUNCATED``
 
-After a closing error the rest of the chunk, up to the next K28.1, is discarded. A chunk that cannot be started at all, because its byte FIFO lacks room or because the egress queue has no entry free for its close, is lost whole and counted in ``LOST_CHUNKS``. The next chunk of that link that is delivered carries the ``lost`` flag in its first trailer.
+After a closing error the rest of the chunk, up to the next K28.1, is discarded. Data characters and K28.6 in the discarded part are not counted, but code, disparity and unknown-K errors still are. A chunk that cannot be started at all, because its byte FIFO lacks room or because the egress queue has no entry free for its close, is lost whole and counted in ``LOST_CHUNKS``. The next chunk of that link that is delivered carries the ``lost`` flag in its first trailer.
 
 Sustained rates
 ~~~~~~~~~~~~~~~
@@ -402,7 +402,7 @@ Registers are 32 bits wide; unused bits read zero and ignore writes. A write to 
      - ``LINK_ENABLE``
      - RW
      - 0x3F
-     - Bit k enables link k of the group. A disabled link ignores its symbols, loses lock and closes an open chunk with ``code_error``.
+     - Bit k enables link k of the group. A disabled link ignores its symbols, loses lock (counted in ``LOCK_LOSSES`` if it was locked) and closes an open chunk with ``code_error``.
    * - 0x02
      - ``CHUNK_TIMEOUT``
      - RW
