@@ -40,12 +40,14 @@ close $limits
 regexp {top_layer\s*=\s*"(\w+)"} $limits_text -> top_layer
 regexp {top_supply_layer\s*=\s*"(\w+)"} $limits_text -> top_supply_layer
 
-# utilization: planned start, as floorplanned, and after placement repair
-if {abs($utilization - 0.52) > 1e-6} { fail "utilization setting $utilization is not the planned 0.52" }
-set channel [open $build/reports/floorplan.figures]
-regexp {utilization_pct ([0-9.]+)} [read $channel] -> start
-close $channel
-if {abs($start - 52.0) > 1.0} { fail "floorplan utilization $start% is not within 1 point of 52%" }
+# utilization: the partition starts at the planned 52%; repair and the tree must leave room at either level
+if {$level eq "ldec_group"} {
+  if {abs($utilization - 0.52) > 1e-6} { fail "utilization setting $utilization is not the planned 0.52" }
+  set channel [open $build/reports/floorplan.figures]
+  regexp {utilization_pct ([0-9.]+)} [read $channel] -> start
+  close $channel
+  if {abs($start - 52.0) > 1.0} { fail "floorplan utilization $start% is not within 1 point of 52%" }
+}
 set row_area 0.0
 foreach row [$block getRows] { set row_area [expr {$row_area + [um [[$row getBBox] dx]] * [um [[$row getBBox] dy]]}] }
 set cell_area 0.0
@@ -99,6 +101,39 @@ if {$level eq "ldec_group"} {
   }
 }
 
+if {$level eq "ldec_top"} {
+  set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+    [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq "ldec_group"} { set inst } else continue }]]
+  set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] getName] eq $sram} { set inst } else continue }]
+  if {[llength $partitions] != 4 || [llength $srams] != 8} { fail "expected four partitions and eight srams" }
+  set previous ""
+  set index 0
+  foreach partition $partitions {
+    if {![string match "*$index*" [$partition getName]]} { fail "[$partition getName] stands in place $index from the west" }
+    if {[$partition getOrient] ne "R0"} { fail "[$partition getName] is [$partition getOrient], not R0" }
+    if {[[$partition getBBox] yMin] != [$core yMin]} { fail "[$partition getName] is not on the south edge of the core" }
+    if {$previous ne ""} {
+      set gap [um [expr {[[$partition getBBox] xMin] - [[$previous getBBox] xMax]}]]
+      if {$gap > 40.0} { fail "channel west of [$partition getName] is $gap um, above 40" }
+    }
+    set previous $partition
+    incr index
+  }
+  foreach memory $srams {
+    if {[[$memory getBBox] xMin] < [[[lindex $partitions end] getBBox] xMax]} { fail "[$memory getName] is not east of the partitions" }
+    if {[$memory getOrient] ni {R90 R270}} { fail "[$memory getName] is [$memory getOrient], not turned to face a channel" }
+  }
+  foreach memory $srams {
+    if {[$memory getOrient] ne "R90"} continue
+    set facing 0
+    foreach other $srams {
+      if {[$other getOrient] eq "R270" && [[$other getBBox] yMin] == [[$memory getBBox] yMin] &&
+          abs([um [expr {[[$other getBBox] xMin] - [[$memory getBBox] xMax]}]] - $sram_channel) < 0.5} { set facing 1 }
+    }
+    if {!$facing} { fail "[$memory getName] faces no sram across a $sram_channel um channel" }
+  }
+}
+
 # pin sides and link order
 set sides {}
 foreach bterm [$block getBTerms] {
@@ -141,6 +176,23 @@ dict for {name x} $sides {
 for {set link 1} {$link < $links} {incr link} {
   set previous [tcl::mathfunc::max {*}[dict get $link_span [expr {$link - 1}]]]
   if {[tcl::mathfunc::min {*}[dict get $link_span $link]] < $previous} { fail "link $link pins are not east of link [expr {$link - 1}]" }
+}
+if {$level eq "ldec_top"} {
+  if {[dict get $sides clk] - [$die xMin] > 100 * $dbu} { fail "clk is more than 100 um from the north-west corner" }
+  set index 0
+  foreach partition $partitions {
+    lassign [$partition getOrigin] origin_x origin_y
+    foreach {name width} {link_symbol 60 link_valid 6 link_busy 6} {
+      for {set bit 0} {$bit < $width} {incr bit} {
+        set box [[[$partition getMaster] findMTerm "$name\[$bit\]"] getBBox]
+        set below [dict get $sides "$name\[[expr {$index * $width + $bit}]\]"]
+        if {abs($origin_x + ([$box xMin] + [$box xMax]) / 2 - $below) > $dbu / 2} {
+          fail "$name\[[expr {$index * $width + $bit}]\] is not below [$partition getName]/$name\[$bit\]"
+        }
+      }
+    }
+    incr index
+  }
 }
 if {$level eq "ldec_group"} {
   set centre [expr {([$die xMin] + [$die xMax]) / 2}]
@@ -246,5 +298,5 @@ dict for {domain counts} $lengths {
 }
 
 foreach failure $failures { puts "FAIL $failure" }
-puts "check_floorplan $level: utilization [format %.1f $start]% at floorplan, [format %.1f $placed]% placed; chains $lengths; [llength $failures] failures"
+puts "check_floorplan $level: utilization [format %.1f $placed]% placed; chains $lengths; [llength $failures] failures"
 exit [expr {[llength $failures] > 0}]

@@ -22,7 +22,7 @@ set max_routing_layer Metal5
 
 # scan
 set scan_chains {clk 4 ring_clk 1}
-set sync_first_stage {*sync*stage1*}
+set sync_first_stage {*.stage1_reg}
 
 # placement
 set place_density 0.65

@@ -36,6 +36,14 @@ close $constraints
 abc -script flow/abc.script -liberty $cell_lib {*}$dont_use_args -constr $build/abc.constr -D $clock_period_ps
 
 yosys rename -wire -suffix _reg t:sg13g2_*df*
+# hardened blocks are placed as built, with no parameters
+foreach block $blocks {
+  set dump [tee -q -s result.string dump t:$block]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dump] {
+    setparam -unset $name t:$block
+  }
+}
+
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
