@@ -38,8 +38,7 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-tee -variable placement_log {check_placement -verbose}
-if {[regexp {ERROR|violation} $placement_log]} { lappend failures "placement: [string trim $placement_log]" }
+if {[catch {check_placement} message]} { lappend failures "placement: $message" }
 
 # supplies: every supply pin on a net, every net reaching the grid
 foreach inst [$block getInsts] {
