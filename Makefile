@@ -38,6 +38,8 @@ build/%/detail_place.sum: build/%/global_place.odb FORCE
 build/ldec_group/abstract.sum: build/ldec_group/detail_place.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/abstract.tcl constraints/ldec_group.sdc $<
 
+build/ldec_top/floorplan.sum build/ldec_top/global_place.sum build/ldec_top/detail_place.sum: $(views)
+
 build/%/synth.v: build/%/synth.sum
 	LEVEL=$* yosys -c flow/lib/synth.tcl > build/$*/synth.log 2>&1 || { tail -20 build/$*/synth.log; exit 1; }
 
