@@ -26,14 +26,24 @@ reason = "scan chains are stitched after synthesis; the RTL ties scan_out low"
 
 # partition port budgets (doc/plan.rst, Partition budgets)
 [[timing.port]]
-name = ["link_symbol", "link_valid", "out_ready", "busy_in", "group_id"]
+name = ["link_symbol", "link_valid"]
 modes = ["func"]
-input_pct = [0, 50]
+input_ns = [0.0, 3.8]
 
 [[timing.port]]
-name = ["link_busy", "out_*"]
+name = ["link_busy"]
 modes = ["func"]
-output_pct = [0, 50]
+output_ns = [0.0, 4.2]
+
+[[timing.port]]
+name = ["out_ready", "busy_in", "group_id"]
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = ["ring_in_*"]
@@ -56,6 +66,11 @@ name = ["*"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
 
 [[crossing]]
 scheme = "reset"
