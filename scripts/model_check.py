@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.block import FormatError, parse_host  # noqa: E402
+from model.delivery import DeliveredChunk, check_overload  # noqa: E402
 from model.ldec_model import LINKS, compare_counters, compare_links, predict  # noqa: E402
 from model.link import COUNTERS  # noqa: E402
 from model.stream import LinkStream, case_streams, payload  # noqa: E402
@@ -43,19 +44,23 @@ def framing_case():
     return {"links": links}
 
 
-def traffic_case(seed, links, shortest_full, shortest_line, chunks_per_link, ready_pattern=None):
+def traffic_case(seed, links, shortest_full, shortest_line, chunks_per_link, ready_pattern=None, overload=False):
     generator = random.Random(seed)
     description = {}
     for link in links:
-        rate = generator.choice((1.0, 40 / 47))
+        rate = 1.0 if overload else generator.choice((1.0, 40 / 47))
         shortest = shortest_full if rate == 1.0 else shortest_line
         events = [["idle", 3 + generator.randrange(4)]]
         for _ in range(chunks_per_link):
-            length = generator.choice((shortest, generator.randrange(shortest, 257), generator.randrange(shortest, 700)))
+            if overload:
+                length = generator.randrange(4, shortest_full)
+            else:
+                length = generator.choice((shortest, generator.randrange(shortest, 257), generator.randrange(shortest, 700)))
             events.append(["chunk", length, generator.randrange(1 << 30)])
-            events.append(["idle", 1 + generator.randrange(3)])
+            if not overload:
+                events.append(["idle", 1 + generator.randrange(3)])
         description[str(link)] = {"offset": generator.randrange(10), "rate": rate, "events": events}
-    return {"links": description, "ready": ready_pattern}
+    return {"links": description, "ready": ready_pattern, "overload": overload}
 
 
 def cases():
@@ -63,6 +68,7 @@ def cases():
         "framing": framing_case(),
         "traffic": traffic_case(1, range(LINKS), 41, 19, 12),
         "host_stalls": traffic_case(2, (0, 3, 8, 11, 15, 22), 41, 19, 10, ready_pattern=(150, 60)),
+        "overload": traffic_case(3, range(LINKS), 16, 16, 150, ready_pattern=(100, 300), overload=True),
     }
 
 
@@ -161,14 +167,18 @@ def check(name, case, executable, work):
 
     rows, registers, busy, notes, _ = read_result(result)
     problems += notes
-    if busy:
+    overload = case.get("overload", False)
+    if busy and not overload:
         problems.append(f"link_busy was raised ({busy:06x}), so the case is not free of overload")
+    if overload and not busy:
+        problems.append("link_busy never rose, so the case did not overload")
 
     try:
         received = parse_host(rows)
     except FormatError as error:
         return problems + [f"host output: {error}"]
-    problems += compare_links(prediction, received)
+    if not overload:
+        problems += compare_links(prediction, received)
 
     counters = {}
     for link in links:
@@ -180,6 +190,21 @@ def check(name, case, executable, work):
                 continue
             values[counter] = value
         counters[link] = values
+
+    if overload:
+        for link in links:
+            expected = [
+                DeliveredChunk(bytes(chunk.data), crc_error=chunk.crc_error, code_error=chunk.code_error)
+                for chunk in prediction.links[link].chunks
+                if chunk.closed
+            ]
+            if len(counters[link]) == len(COUNTERS):
+                problems += [f"link {link}: {problem}" for problem in check_overload(expected, received[link], counters[link])]
+        lost = sum(counters[link].get("LOST_CHUNKS", 0) for link in links)
+        truncated = sum(counters[link].get("TRUNCATED", 0) for link in links)
+        print(f"{name}: busy {busy:06x}, {truncated} chunks truncated, {lost} lost")
+        return problems
+
     problems += compare_counters(prediction, counters)
 
     for group in sorted({link // 6 for link in links}):
