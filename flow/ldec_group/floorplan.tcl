@@ -79,10 +79,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins
-#add_pdn_stripe -grid core -layer Metal5 -width 2.0 -pitch 60.48 -offset 20.0
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-#add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+
+# metal5 runs parallel to the rails, which reach TopMetal1 only by via stacks through it. A stripe over a
+# rail, or wider than 1.4 um between two rails, blocks those stacks and leaves the rail unconnected (PDN-0179),
+# so each stripe is centred between two rails, at a pitch of whole row pairs.
+set metal5_width 1.2
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch 75.6 -offset [expr {1.89 - $metal5_width / 2}]
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # srams take metal5 straps across their metal4 supply pins
 define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -grid_over_boundary
