@@ -26,11 +26,11 @@ build/%/synth.sum: FORCE
 	@scripts/stamp $@ flow/lib/synth.tcl flow/lib/paths.tcl flow/abc.script flow/$*/setup.tcl $(call rtl_files,$*)
 
 build/%/floorplan.sum: build/%/synth.v FORCE
-	@scripts/stamp $@ $(library) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pins.tcl \
+	@scripts/stamp $@ $(library) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/ties.tcl flow/lib/pins.tcl \
 	  flow/$*/setup.tcl flow/$*/floorplan.tcl constraints/$*.sdc $< $(call block_views,$*)
 
 build/%/global_place.sum: build/%/floorplan.odb FORCE
-	@scripts/stamp $@ $(library) flow/lib/global_place.tcl flow/lib/scan.tcl flow/$*/setup.tcl constraints/$*.sdc $< $(call block_views,$*)
+	@scripts/stamp $@ $(library) flow/lib/global_place.tcl flow/lib/scan.tcl flow/lib/ties.tcl flow/$*/setup.tcl constraints/$*.sdc $< $(call block_views,$*)
 
 build/%/detail_place.sum: build/%/global_place.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/detail_place.tcl flow/$*/setup.tcl constraints/$*.sdc $< $(call block_views,$*)

@@ -1,5 +1,6 @@
 source flow/lib/init.tcl
 source flow/lib/scan.tcl
+source flow/lib/ties.tcl
 read_netlist
 read_constraints
 set_dont_use $dont_use
@@ -8,9 +9,9 @@ set_dont_use $dont_use
 scan_replace
 scan_stitch name
 
-# one tie cell for each load, so that every tie is placed beside its pin
+# ties: the high side (every RESET_B of a flop without reset) shared, the low side one a load
 repair_tie_fanout sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_tiehi/L_HI
+share_ties sg13g2_tiehi L_HI name
 
 source flow/$level/floorplan.tcl
 

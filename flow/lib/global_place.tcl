@@ -1,5 +1,6 @@
 source flow/lib/init.tcl
 source flow/lib/scan.tcl
+source flow/lib/ties.tcl
 read_stage floorplan
 read_constraints
 set_dont_use $dont_use
@@ -8,8 +9,9 @@ routing_layers
 # timing- and routability-driven global placement
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
-# chains restitched in placement order
+# chains restitched and ties regrouped in placement order
 scan_stitch placement
+share_ties sg13g2_tiehi L_HI placement
 
 # port buffers and electrical repair
 estimate_parasitics -placement

@@ -10,6 +10,9 @@ set sram_lef $kit_dir/sg13g2_sram/lef/$sram.lef
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# loads a tie cell may drive, Liberty's default_max_fanout
+set tie_fanout 8
+
 proc corner_libs {corner} {
   global kit_dir platform_dir sram
   set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
