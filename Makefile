@@ -6,6 +6,7 @@ CORNERS := slow typ fast
 
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 rtl_files = $(shell tclsh flow/lib/rtl_files.tcl $(1))
 views = build/ldec_group/ldec_group.lef $(foreach corner,$(CORNERS),build/ldec_group/ldec_group_$(corner).lib)
@@ -14,7 +15,7 @@ library := flow/lib/paths.tcl flow/lib/init.tcl
 openroad = LEVEL=$* THREADS=$(THREADS) openroad -exit -no_init $(2) flow/lib/$(1).tcl > build/$*/$(1).log 2>&1 \
   || { tail -20 build/$*/$(1).log; exit 1; }
 
-.PHONY: all flow-ci FORCE
+.PHONY: all flow-ci images FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -72,6 +73,16 @@ check-%: build/%/detail_place.odb
 flow-ci: build/ldec_group/detail_place.odb
 	LEVEL=ldec_group openroad -exit -no_init scripts/check_flow.tcl
 	LEVEL=ldec_group openroad -exit -no_init scripts/check_floorplan.tcl
+
+# layout pictures of the placed levels, from the DEF that placement writes
+layout_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(if $(filter ldec_top,$(1)),build/ldec_group/ldec_group.lef)
+
+images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
+
+doc/images/%_placed.png: build/%/detail_place.odb flow/lib/layout_image.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/lib/layout_image.py build/$*/detail_place.def $@ $(call layout_lefs,$*)
 
 clean-%:
 	rm -rf build/$*

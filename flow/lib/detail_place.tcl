@@ -17,3 +17,4 @@ estimate_parasitics -placement
 global_connect
 report_stage detail_place
 write_db $build/detail_place.odb
+write_def $build/detail_place.def
