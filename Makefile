@@ -15,7 +15,7 @@ library := flow/lib/paths.tcl flow/lib/init.tcl
 openroad = LEVEL=$* THREADS=$(THREADS) openroad -exit -no_init $(2) flow/lib/$(1).tcl > build/$*/$(1).log 2>&1 \
   || { tail -20 build/$*/$(1).log; exit 1; }
 
-.PHONY: all flow-ci images FORCE
+.PHONY: all flow-ci early images FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -73,6 +73,13 @@ check-%: build/%/detail_place.odb
 flow-ci: build/ldec_group/detail_place.odb
 	LEVEL=ldec_group openroad -exit -no_init scripts/check_flow.tcl
 	LEVEL=ldec_group openroad -exit -no_init scripts/check_floorplan.tcl
+
+# constraints before routing: the placed partition and the top's netlist, both judged before either fails
+early: build/ldec_group/detail_place.odb build/ldec_top/synth.v $(views)
+	status=0; \
+	signoff run signoff/ldec_group.toml --early build/ldec_group/detail_place.odb --out build/signoff/ldec_group.early || status=1; \
+	signoff run signoff/ldec_top.toml --early build/ldec_top/synth.v --out build/signoff/ldec_top.early || status=1; \
+	exit $$status
 
 # layout pictures of the placed levels, from the DEF that placement writes
 layout_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -9,12 +9,10 @@ gds = "build/ldec_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ldec_top.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ldec_top.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
