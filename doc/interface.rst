@@ -463,7 +463,7 @@ Registers are 32 bits wide; unused bits read zero and ignore writes. A write to 
      - 0
      - Bits 15:0, cycles with ``host_valid`` high and ``host_ready`` low, saturating.
 
-Where a counter event and a register access meet in one cycle: a read returns the value before the event; a clear and an event together leave the counter at one.
+Where counter events and a register access meet in one cycle, a read returns the value before the events, and a clear leaves the counter at the number of events in that cycle. ``TRUNCATED`` and ``LOST_CHUNKS`` can count two events of one link in a cycle, one from the link unit and one from the stitching unit.
 
 Scan
 ----
