@@ -15,7 +15,7 @@ library := flow/lib/paths.tcl flow/lib/init.tcl
 openroad = LEVEL=$* THREADS=$(THREADS) openroad -exit -no_init $(2) flow/lib/$(1).tcl > build/$*/$(1).log 2>&1 \
   || { tail -20 build/$*/$(1).log; exit 1; }
 
-.PHONY: all flow-ci early images FORCE
+.PHONY: all flow-ci early images test-model bench mutants fourstate ci FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -90,6 +90,23 @@ images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
 doc/images/%_placed.png: build/%/detail_place.odb flow/lib/layout_image.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/lib/layout_image.py build/$*/detail_place.def $@ $(call layout_lefs,$*)
+
+# function: reference model tests, the testbench and the project's own reset simulation
+test-model:
+	python3 -m pytest -q tests
+
+bench:
+	signoff run signoff/ldec_top.toml --only lock,design,bench --out build/signoff/ldec_top.bench
+
+mutants:
+	signoff run signoff/ldec_top.toml --only lock,design,bench,mutants --out build/signoff/ldec_top.mutants
+	signoff run signoff/ldec_group.toml --only lock,design,bench,mutants --out build/signoff/ldec_group.mutants
+
+fourstate:
+	scripts/fourstate.sh
+
+# the test command of every landing
+ci: test-model fourstate mutants flow-ci early
 
 clean-%:
 	rm -rf build/$*

@@ -70,8 +70,11 @@
       "+test=overflow",
       "+test=stalls_busy",
       "+test=timeouts",
+      "+test=long_chunks",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_ring_access",
+      "+test=reset_core_access"
     ],
     "instance": "dut.u_group0"
   },

@@ -70,14 +70,18 @@
       "+test=overflow",
       "+test=stalls_busy",
       "+test=timeouts",
+      "+test=long_chunks",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_ring_access",
+      "+test=reset_core_access"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ldec_model.py",
   "macros": [
-    "RM_IHPSG13_2P_512x32_c2_bm_bist"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "ldec_group"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

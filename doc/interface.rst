@@ -179,7 +179,7 @@ One symbol a cycle is accepted on each link (117.5 M symbols/s, 17.5% above 1.0 
    * - one symbol a cycle
      - 41 bytes
 
-Shorter chunks, and longer ones sent back to back with no idle symbol, may be truncated or lost and may raise ``link_busy``. The derivation is in the plan.
+Chunks may follow each other with no idle symbol between them. Shorter chunks may be truncated or lost and may raise ``link_busy``. The derivation is in the plan.
 
 Busy
 ~~~~
