@@ -107,7 +107,7 @@ var
   in_chunk: array [link_t] of boolean;
   quiet: boolean;
 
--- helpers
+-- subchunk and queue steps
 
 procedure clear_subchunk(k: link_t);
 begin
