@@ -13,6 +13,8 @@
     "rtl/ldec_link.sv",
     "rtl/ldec_page_manager.sv",
     "rtl/ldec_commit_queue.sv",
+    "rtl/ldec_stitch_channel.sv",
+    "rtl/ldec_write_arbiter.sv",
     "rtl/ldec_stitch.sv",
     "rtl/ldec_page_buffer.sv",
     "rtl/ldec_egress.sv",
