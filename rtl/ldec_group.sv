@@ -1,5 +1,5 @@
 module ldec_group #(
-  parameter int BYTE_FIFO_DEPTH = 16
+  parameter int BYTE_FIFO_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
