@@ -284,11 +284,15 @@ The following outcomes are fixed where requests meet:
    * - several links have a word to write
      - One write a cycle, round robin from the link after the last one served.
    * - a flush and a byte for the same link
-     - The byte is packed first and the flush follows in a later cycle.
+     - The byte is packed first and the flush follows in a later cycle. A flush with nothing uncommitted does nothing.
+   * - several links take a chunk's first byte and reserve a queue entry
+     - Lower link numbers reserve first.
    * - a chunk needs a page and none is free
      - The chunk is truncated in that cycle.
 
-A chunk reserves an entry in the egress queue for its close when its first byte is taken. A chunk that finds no entry to reserve is lost whole.
+A subchunk that reaches four pages is committed when its last word is written. If the chunk's close reaches the stitching unit after that write, the chunk ends with a subchunk of no bytes (``first`` 0, ``last`` 1).
+
+The commit queue holds 70 subchunks. A chunk reserves an entry for its close when its first byte is taken, or when its close is taken if it stored no byte. One unreserved entry is always kept for a commit of four pages or a flush, so a chunk that finds at most one unreserved entry is lost whole. A link can hold two reservations at once, when the close of one chunk still waits for the write port while the next chunk's first byte is taken. A commit of four pages or a flush that finds no unreserved entry waits, and its link's bytes wait behind it.
 
 Block format
 ------------
