@@ -15,7 +15,7 @@ library := flow/lib/paths.tcl flow/lib/init.tcl
 openroad = LEVEL=$* THREADS=$(THREADS) openroad -exit -no_init $(2) flow/lib/$(1).tcl > build/$*/$(1).log 2>&1 \
   || { tail -20 build/$*/$(1).log; exit 1; }
 
-.PHONY: all flow-ci early images test-model bench mutants fourstate ci FORCE
+.PHONY: all flow-ci early images test-model bench mutants fourstate model ci FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -104,6 +104,10 @@ mutants:
 
 fourstate:
 	scripts/fourstate.sh
+
+# page-manager models in Murphi, outside CI
+model:
+	$(MAKE) -f model/model.mk model
 
 # the test command of every landing
 ci: test-model fourstate mutants flow-ci early
