@@ -143,42 +143,42 @@ def check_overload(expected, subchunks, counters=None):
     """Check what one link delivered under overload against the chunks it was sent.
 
     ``expected`` lists the link's chunks as delivered without overload. Every
-    delivered chunk must be the next expected one, intact or cut short with
-    the truncated flag, and the lost flag must stand wherever expected chunks
-    were skipped. Returns a list of problems, empty when the invariants hold.
+    delivered chunk must stand for one expected chunk, in order, intact or cut
+    short with the truncated flag, and the lost flag must stand exactly where
+    expected chunks were skipped. Returns a list of problems, empty when the
+    invariants hold.
     """
     delivered, problems = join_subchunks(subchunks)
-    position = 0
-    skipped_total = 0
-    truncated_total = 0
 
+    # positions in the expected list that some assignment reaches; chunks of
+    # equal bytes or cut to nothing can stand for several expected chunks
+    reachable = {0}
     for index, chunk in enumerate(delivered):
-        match = None
-        for candidate in range(position, len(expected)):
-            skipped = candidate - position
-            if skipped and not chunk.lost:
-                break
-            wanted = expected[candidate]
-            intact = chunk.data == wanted.data and (chunk.crc_error, chunk.code_error) == (
-                wanted.crc_error,
-                wanted.code_error,
+        following = set()
+        for position in reachable:
+            candidates = range(position + 1, len(expected)) if chunk.lost else range(position, min(position + 1, len(expected)))
+            for candidate in candidates:
+                wanted = expected[candidate]
+                intact = not chunk.truncated and chunk.data == wanted.data and (
+                    chunk.crc_error,
+                    chunk.code_error,
+                ) == (wanted.crc_error, wanted.code_error)
+                cut = chunk.truncated and wanted.data.startswith(chunk.data)
+                if intact or cut:
+                    following.add(candidate + 1)
+        if not following:
+            problems.append(
+                f"chunk {index} ({len(chunk.data)} bytes{', lost' if chunk.lost else ''}"
+                f"{', truncated' if chunk.truncated else ''}) matches no expected chunk in order"
             )
-            cut = chunk.truncated and wanted.data.startswith(chunk.data)
-            if (intact and not chunk.truncated) or cut:
-                if skipped or not chunk.lost:
-                    match = candidate
-                    break
-        if match is None:
-            problems.append(f"chunk {index} ({len(chunk.data)} bytes) matches no expected chunk in order")
-            continue
-        skipped_total += match - position
-        truncated_total += chunk.truncated
-        position = match + 1
+            return problems
+        reachable = following
 
-    skipped_total += len(expected) - position
     if counters is not None:
-        if counters["TRUNCATED"] != truncated_total:
-            problems.append(f"TRUNCATED is {counters['TRUNCATED']}, {truncated_total} chunks were truncated")
-        if counters["LOST_CHUNKS"] != skipped_total:
-            problems.append(f"LOST_CHUNKS is {counters['LOST_CHUNKS']}, {skipped_total} chunks are missing")
+        truncated = sum(chunk.truncated for chunk in delivered)
+        missing = len(expected) - len(delivered)
+        if counters["TRUNCATED"] != truncated:
+            problems.append(f"TRUNCATED is {counters['TRUNCATED']}, {truncated} chunks were truncated")
+        if counters["LOST_CHUNKS"] != missing:
+            problems.append(f"LOST_CHUNKS is {counters['LOST_CHUNKS']}, {missing} chunks are missing")
     return problems

@@ -3,7 +3,7 @@
 module ldec_replay;
 
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic [239:0] link_symbol = '0;
   logic [23:0]  link_valid = '0;
   logic [23:0]  link_busy;
@@ -12,7 +12,7 @@ module ldec_replay;
   logic         host_last;
   logic         host_ready = 1'b1;
   logic         ring_clk = 1'b0;
-  logic         ring_rst_n = 1'b0;
+  logic         ring_rst_n = 1'b1;
   logic [7:0]   ring_in_data = '0;
   logic         ring_in_frame = 1'b0;
   logic [7:0]   ring_out_data;
@@ -47,7 +47,7 @@ module ldec_replay;
   integer result_file;
   integer cycle = 0;
   integer stimulus_cycles = 0;
-  logic   stimulus_done = 1'b0;
+  logic   stimulus_started = 1'b0;
   logic [23:0] busy_seen = '0;
 
   always @(posedge clk) begin
@@ -58,7 +58,7 @@ module ldec_replay;
   always @(posedge clk) begin
     if (rst_n && host_valid && host_ready)
       $fdisplay(result_file, "row %0d %0d %064h", cycle, host_last, host_data);
-    if (rst_n)
+    if (stimulus_started)
       busy_seen <= busy_seen | link_busy;
   end
 
@@ -148,13 +148,20 @@ module ldec_replay;
       $finish;
     end
 
-    // both resets for 200 ns, then settle past the three ring cycles in which frames are ignored
+    // Both resets are released at time 0 and asserted once the synchronisers
+    // have come out of their start state, so that every asynchronous reset sees
+    // a falling edge in a two-state simulator too.
+    repeat (4) @(posedge ring_clk);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     #200;
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
+    // frames in the first ring cycles after release are ignored
     repeat (8) @(posedge ring_clk);
     @(negedge clk);
     $fdisplay(result_file, "start %0d", cycle);
+    stimulus_started = 1'b1;
 
     while (!$feof(stimulus_file)) begin
       fields = $fscanf(stimulus_file, "%h %h %h\n", ready_value, valid_value, symbol_value);
@@ -169,7 +176,6 @@ module ldec_replay;
     $fclose(stimulus_file);
     link_valid = '0;
     host_ready = 1'b1;
-    stimulus_done = 1'b1;
     $fdisplay(result_file, "stimulus %0d", stimulus_cycles);
 
     repeat (drain) @(negedge clk);

@@ -515,3 +515,14 @@ def test_prediction_compares_with_parsed_host_output():
 
     received[13] = received[13][:-1]
     assert compare_links(prediction, received)
+
+
+def test_overload_chunk_cut_to_nothing_may_stand_for_a_later_chunk():
+    expected = [DeliveredChunk(payload(length, seed)) for seed, length in enumerate((30, 40, 50))]
+    expected.append(DeliveredChunk(payload(4, 9)))
+    subchunks = [
+        Subchunk(b"", first=True, last=True, truncated=True, lost=True),
+        Subchunk(payload(4, 9), first=True, last=True),
+    ]
+    counters = dict.fromkeys(COUNTERS, 0) | {"TRUNCATED": 1, "LOST_CHUNKS": 2}
+    assert check_overload(expected, subchunks, counters) == []
