@@ -1,7 +1,7 @@
 from dataclasses import dataclass, field
 
 from .block import GROUPS, LINKS_PER_GROUP
-from .delivery import CHUNK_TIMEOUT, deliver
+from .delivery import CHUNK_TIMEOUT, SUBCHUNK_BYTES, Subchunk, deliver
 from .link import run_link
 
 LINKS = GROUPS * LINKS_PER_GROUP
@@ -46,12 +46,45 @@ def describe(subchunks):
     return ", ".join(str(part) for part in subchunks) or "nothing"
 
 
+def merge_full_close(subchunks):
+    """Fold a close of no bytes into the full subchunk before it.
+
+    A close that reaches the stitching unit before the last word of a full
+    subchunk is written ends the chunk in that subchunk, and one that comes
+    after it ends the chunk with a subchunk of no bytes. Either is correct, so
+    both sides are folded before they are compared.
+    """
+    merged = []
+    for part in subchunks:
+        previous = merged[-1] if merged else None
+        if (
+            previous is not None
+            and not part.data
+            and part.last
+            and not part.first
+            and not previous.last
+            and len(previous.data) == SUBCHUNK_BYTES
+        ):
+            merged[-1] = Subchunk(
+                previous.data,
+                first=previous.first,
+                last=True,
+                truncated=part.truncated,
+                crc_error=part.crc_error,
+                code_error=part.code_error,
+                lost=previous.lost,
+            )
+        else:
+            merged.append(part)
+    return merged
+
+
 def compare_links(prediction, received):
     """Mismatches between predicted and received subchunks, per link."""
     problems = []
     for link in range(LINKS):
-        expected = prediction.subchunks(link)
-        actual = received.get(link, [])
+        expected = merge_full_close(prediction.subchunks(link))
+        actual = merge_full_close(received.get(link, []))
         if expected == actual:
             continue
         for index, (want, got) in enumerate(zip(expected, actual)):

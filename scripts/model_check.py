@@ -55,10 +55,12 @@ def traffic_case(seed, links, shortest_full, shortest_line, chunks_per_link, rea
             if overload:
                 length = generator.randrange(4, shortest_full)
             else:
-                length = generator.choice((shortest, generator.randrange(shortest, 257), generator.randrange(shortest, 700)))
+                length = generator.choice(
+                    (shortest, 256, 512, generator.randrange(shortest, 257), generator.randrange(shortest, 700))
+                )
             events.append(["chunk", length, generator.randrange(1 << 30)])
             if not overload:
-                events.append(["idle", 1 + generator.randrange(3)])
+                events.append(["idle", generator.randrange(3)])
         description[str(link)] = {"offset": generator.randrange(10), "rate": rate, "events": events}
     return {"links": description, "ready": ready_pattern, "overload": overload}
 

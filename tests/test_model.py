@@ -22,7 +22,7 @@ from model.block import (  # noqa: E402
 )
 from model.crc32 import RESIDUE, append_crc, crc32, residue_ok, update  # noqa: E402
 from model.delivery import DeliveredChunk, Subchunk, check_overload, join_subchunks  # noqa: E402
-from model.ldec_model import compare_links, predict  # noqa: E402
+from model.ldec_model import compare_links, merge_full_close, predict  # noqa: E402
 from model.link import COUNTERS, run_link  # noqa: E402
 from model.stream import LinkStream, case_streams, payload  # noqa: E402
 
@@ -526,3 +526,14 @@ def test_overload_chunk_cut_to_nothing_may_stand_for_a_later_chunk():
     ]
     counters = dict.fromkeys(COUNTERS, 0) | {"TRUNCATED": 1, "LOST_CHUNKS": 2}
     assert check_overload(expected, subchunks, counters) == []
+
+
+def test_close_after_full_subchunk_may_come_either_way():
+    data = payload(512, 3)
+    late = [Subchunk(data[:256], first=True), Subchunk(data[256:]), Subchunk(b"", last=True, crc_error=True)]
+    early = [Subchunk(data[:256], first=True), Subchunk(data[256:], last=True, crc_error=True)]
+    assert merge_full_close(late) == early
+    assert merge_full_close(early) == early
+
+    flushed = [Subchunk(data[:100], first=True), Subchunk(b"", last=True)]
+    assert merge_full_close(flushed) == flushed
