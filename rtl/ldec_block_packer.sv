@@ -19,12 +19,14 @@ module ldec_block_packer (
   input  logic          queue_pop
 );
 
-  // free pool
+  // free pool; the first free block is registered, so a block is not opened in the cycle after
+  // another was, while the register still names the block just taken
   logic [15:0] free_blocks;
-  logic        free_any;
   logic [3:0]  free_first;
-
-  assign free_any = |free_blocks;
+  logic [3:0]  spare_block;
+  logic        spare_valid;
+  logic        allocated_q;
+  logic        open_allowed;
 
   always_comb begin
     free_first = '0;
@@ -34,13 +36,30 @@ module ldec_block_packer (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spare_block <= '0;
+      spare_valid <= 1'b0;
+      allocated_q <= 1'b0;
+    end else begin
+      spare_block <= free_first;
+      spare_valid <= |free_blocks;
+      allocated_q <= block_allocated;
+    end
+  end
+
+  assign open_allowed = spare_valid && !allocated_q;
+
   // round robin among gatherers that can write
+  logic [3:0] opens;
   logic [3:0] request;
   logic [1:0] last_served;
 
   always_comb begin
-    for (int g = 0; g < 4; g++)
-      request[g] = row_valid[g] && (row_index[5*g +: 5] != 5'd0 || free_any);
+    for (int g = 0; g < 4; g++) begin
+      opens[g]   = row_index[5*g +: 5] == 5'd0;
+      request[g] = row_valid[g] && (!opens[g] || open_allowed);
+    end
   end
 
   logic [1:0] chosen;
@@ -72,14 +91,10 @@ module ldec_block_packer (
 
   // block of the granted row
   logic [3:0] current_block [4];
-  logic [4:0] chosen_row;
-  logic       chosen_opens;
   logic [3:0] chosen_block;
 
-  assign chosen_row      = row_index[5*chosen +: 5];
-  assign chosen_opens    = chosen_row == 5'd0;
-  assign chosen_block    = chosen_opens ? free_first : current_block[chosen];
-  assign block_allocated = grant_any && chosen_opens;
+  assign chosen_block    = opens[chosen] ? spare_block : current_block[chosen];
+  assign block_allocated = grant_any && opens[chosen];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,19 +113,47 @@ module ldec_block_packer (
       for (int b = 0; b < 16; b++) begin
         if (release_valid && release_block == 4'(b))
           free_blocks[b] <= 1'b1;
-        else if (block_allocated && free_first == 4'(b))
+        else if (block_allocated && spare_block == 4'(b))
           free_blocks[b] <= 1'b0;
       end
     end
   end
 
+  // grant register; the granted gatherer holds its row through the next cycle
+  logic [3:0] grant_q;
+  logic [3:0] grant_block;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_q     <= '0;
+      grant_block <= '0;
+    end else begin
+      grant_q     <= row_grant;
+      grant_block <= chosen_block;
+    end
+  end
+
   // write register
-  logic write_clk;
-  logic write_close;
+  logic         write_clk;
+  logic         write_close;
+  logic         grant_close;
+  logic [4:0]   grant_row;
+  logic [255:0] grant_data;
+
+  always_comb begin
+    grant_close = 1'b0;
+    grant_row   = '0;
+    grant_data  = '0;
+    for (int g = 0; g < 4; g++) begin
+      grant_close = grant_close | (grant_q[g] & row_close[g]);
+      grant_row   = grant_row | ({5{grant_q[g]}} & row_index[5*g +: 5]);
+      grant_data  = grant_data | ({256{grant_q[g]}} & row_data[256*g +: 256]);
+    end
+  end
 
   ldec_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (grant_any),
+    .enable    (|grant_q),
     .scan_en   (scan_en),
     .gated_clk (write_clk)
   );
@@ -119,7 +162,7 @@ module ldec_block_packer (
     if (!rst_n)
       write_enable <= 1'b0;
     else
-      write_enable <= grant_any;
+      write_enable <= |grant_q;
   end
 
   always_ff @(posedge write_clk or negedge rst_n) begin
@@ -128,9 +171,9 @@ module ldec_block_packer (
       write_data    <= '0;
       write_close   <= 1'b0;
     end else begin
-      write_address <= {chosen_block, chosen_row};
-      write_data    <= row_data[256*chosen +: 256];
-      write_close   <= row_close[chosen];
+      write_address <= {grant_block, grant_row};
+      write_data    <= grant_data;
+      write_close   <= grant_close;
     end
   end
 

@@ -30,12 +30,18 @@ module ldec_busy_control (
       busy <= 1'b0;
   end
 
-  // one repeater per partition, placed at its north edge
+  // two repeaters per partition along the north strip; with the partition's own two
+  // registers, link_busy follows blocks_in_use by five cycles
+  logic [3:0] busy_repeat;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      group_busy <= '0;
-    else
-      group_busy <= {4{busy}};
+    if (!rst_n) begin
+      busy_repeat <= '0;
+      group_busy  <= '0;
+    end else begin
+      busy_repeat <= {4{busy}};
+      group_busy  <= busy_repeat;
+    end
   end
 
 endmodule

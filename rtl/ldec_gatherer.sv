@@ -53,10 +53,12 @@ module ldec_gatherer (
   logic       row_free;
   logic       slot_free;
 
+  // a row refills only after its grant has cleared row_valid: the grant then reaches flops only,
+  // and the row holds for one more cycle while the packer's write stage takes it
   assign position   = word_index[1:0];
   assign last_slot  = word_index == 7'd127;
   assign split_slot = word_index == 7'd126;
-  assign row_free   = !row_valid || row_grant;
+  assign row_free   = !row_valid;
   assign slot_free  = position != 2'd3 || row_free;
 
   // action of this cycle

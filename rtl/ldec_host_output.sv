@@ -22,47 +22,49 @@ module ldec_host_output #(
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int CREDIT_BITS  = $clog2(DEPTH + 1);
 
-  logic                  address_valid;
-  logic                  sram_valid;
-  logic                  sram_read;
-  logic                  sram_last;
-  logic                  capture_valid;
-  logic                  capture_zero;
-  logic                  capture_last;
-  logic [255:0]          capture_data;
-  logic [255:0]          entry_data [DEPTH];
-  logic [DEPTH-1:0]      entry_last;
+  logic                    address_valid;
+  logic                    sram_valid;
+  logic                    sram_read;
+  logic                    sram_last;
+  logic                    capture_valid;
+  logic                    capture_zero;
+  logic                    capture_last;
+  logic [255:0]            capture_data;
+  logic [255:0]            entry_data [DEPTH];
+  logic [DEPTH-1:0]        entry_last;
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
-  logic [POINTER_BITS:0] count;
+  logic [POINTER_BITS:0]   count;
 
   // registered host handshake
   logic ready_q;
   logic valid_q;
-  logic taken;
+  logic last_q;
+  logic offer_q;
+  logic popped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
       valid_q <= 1'b0;
+      last_q  <= 1'b0;
     end else begin
       ready_q <= host_ready;
       valid_q <= host_valid;
+      last_q  <= host_last;
     end
   end
 
-  // the row offered in the previous cycle was taken and leaves the queue at the next edge
-  assign taken = ready_q && valid_q;
+  // the output register loaded the offered entry at the previous edge, which leaves the queue now
+  assign popped = (ready_q || !valid_q) && offer_q;
 
-  // rows that hold or will hold a queue entry
-  logic [POINTER_BITS+1:0] in_flight;
-  logic                    issue_allowed;
+  // free rows in the address, sram, capture and queue stages; a popped row frees its row at once
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   issue_allowed;
 
-  assign in_flight     = (POINTER_BITS+2)'(address_valid) + (POINTER_BITS+2)'(sram_valid)
-                         + (POINTER_BITS+2)'(capture_valid) + (POINTER_BITS+2)'(count)
-                         - (POINTER_BITS+2)'(taken);
-  assign issue_allowed = in_flight < (POINTER_BITS+2)'(DEPTH);
+  assign issue_allowed = credits != '0 || popped;
 
   // row sequence
   logic       block_active;
@@ -79,6 +81,13 @@ module ldec_host_output #(
   assign source_block    = block_active ? active_block : queue_block;
   assign source_row      = block_active ? next_row : 5'd0;
   assign source_last_row = block_active ? active_last_row : queue_last_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      credits <= CREDIT_BITS'(DEPTH);
+    else
+      credits <= credits + CREDIT_BITS'(popped) - CREDIT_BITS'(issue);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,7 +173,7 @@ module ldec_host_output #(
     end
   end
 
-  // output queue
+  // row queue; rows that were not read are written as zeros
   genvar k;
   generate
     for (k = 0; k < DEPTH; k++) begin : g_entry
@@ -201,30 +210,55 @@ module ldec_host_output #(
       advance = pointer + POINTER_BITS'(1);
   endfunction
 
+  // entry offered to the output register, chosen from flops only
+  logic [POINTER_BITS-1:0] offered;
+  logic                    offer;
+
+  assign offered = popped ? advance(head) : head;
+  assign offer   = count > (POINTER_BITS+1)'(popped);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head  <= '0;
-      tail  <= '0;
-      count <= '0;
+      head    <= '0;
+      tail    <= '0;
+      count   <= '0;
+      offer_q <= 1'b0;
     end else begin
       if (capture_valid)
         tail <= advance(tail);
-      if (taken)
-        head <= advance(head);
-      count <= count + (POINTER_BITS+1)'(capture_valid) - (POINTER_BITS+1)'(taken);
+      head    <= offered;
+      count   <= count + (POINTER_BITS+1)'(capture_valid) - (POINTER_BITS+1)'(popped);
+      offer_q <= offer;
     end
   end
 
-  // offered row; host_ready only reaches flops, so the row after a taken one is offered from its entry
-  logic [POINTER_BITS-1:0] offered;
+  // output register; host_ready only selects between hold and load
+  logic output_load;
+  logic output_clk;
 
-  assign offered    = taken ? advance(head) : head;
-  assign host_valid = count > (POINTER_BITS+1)'(taken);
-  assign host_data  = entry_data[offered];
-  assign host_last  = entry_last[offered];
+  assign output_load = host_ready || !host_valid;
+
+  ldec_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_load),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_valid <= 1'b0;
+      host_data  <= '0;
+      host_last  <= 1'b0;
+    end else begin
+      host_valid <= offer;
+      host_data  <= entry_data[offered];
+      host_last  <= entry_last[offered];
+    end
+  end
 
   // counter events
-  assign block_sent = taken && entry_last[head];
+  assign block_sent = ready_q && valid_q && last_q;
   assign host_stall = valid_q && !ready_q;
 
 endmodule

@@ -20,8 +20,10 @@ module ldec_top (
   output logic [24:0]  scan_out
 );
 
-  // resets of the top's own logic
+  // resets of the top's own logic; the east end has its own synchroniser, so that its
+  // recovery paths stay local
   logic core_rst_n;
+  logic east_rst_n;
   logic ring_sync_rst_n;
 
   ldec_reset_sync u_core_reset (
@@ -29,6 +31,13 @@ module ldec_top (
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
     .rst_n       (core_rst_n)
+  );
+
+  ldec_reset_sync u_east_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .test_mode   (test_mode),
+    .rst_n       (east_rst_n)
   );
 
   ldec_reset_sync u_ring_reset (
@@ -158,7 +167,8 @@ module ldec_top (
   logic [4:0]  blocks_in_use;
   logic        busy;
 
-  // partition buses into the gatherers; descriptor bits 23:18 are reserved
+  // partition buses east along the north strip: the register slice at each partition, then
+  // further slices, more for the groups further west; descriptor bits 23:18 are reserved
   localparam int LANE_WIDTH = 83;
 
   logic [1023:0] row_data;
@@ -166,13 +176,17 @@ module ldec_top (
   logic [19:0]   row_index;
   logic [3:0]    row_close;
   logic [3:0]    row_grant;
+  logic [15:0]   east_block_timeout;
 
   genvar g;
+  genvar s;
   generate
     for (g = 0; g < 4; g++) begin : g_lane
-      logic                  lane_valid;
-      logic [LANE_WIDTH-1:0] lane_data;
-      logic                  lane_ready;
+      localparam int HOPS = 3 - g;
+
+      logic [HOPS:0]         hop_valid;
+      logic [LANE_WIDTH-1:0] hop_data [HOPS+1];
+      logic [HOPS:0]         hop_ready;
 
       ldec_slice #(
         .WIDTH (LANE_WIDTH)
@@ -183,22 +197,38 @@ module ldec_top (
         .in_valid  (group_valid[g]),
         .in_data   ({group_desc[24*g +: 18], group_last[g], group_data[64*g +: 64]}),
         .in_ready  (group_ready[g]),
-        .out_valid (lane_valid),
-        .out_data  (lane_data),
-        .out_ready (lane_ready)
+        .out_valid (hop_valid[0]),
+        .out_data  (hop_data[0]),
+        .out_ready (hop_ready[0])
       );
+
+      for (s = 0; s < HOPS; s++) begin : g_hop
+        ldec_slice #(
+          .WIDTH (LANE_WIDTH)
+        ) u_slice (
+          .clk       (clk),
+          .rst_n     (core_rst_n),
+          .scan_en   (scan_en),
+          .in_valid  (hop_valid[s]),
+          .in_data   (hop_data[s]),
+          .in_ready  (hop_ready[s]),
+          .out_valid (hop_valid[s+1]),
+          .out_data  (hop_data[s+1]),
+          .out_ready (hop_ready[s+1])
+        );
+      end
 
       ldec_gatherer u_gatherer (
         .clk           (clk),
-        .rst_n         (core_rst_n),
+        .rst_n         (east_rst_n),
         .scan_en       (scan_en),
         .group_id      (2'(g)),
-        .block_timeout (block_timeout),
-        .in_valid      (lane_valid),
-        .in_data       (lane_data[63:0]),
-        .in_last       (lane_data[64]),
-        .in_desc       (lane_data[82:65]),
-        .in_ready      (lane_ready),
+        .block_timeout (east_block_timeout),
+        .in_valid      (hop_valid[HOPS]),
+        .in_data       (hop_data[HOPS][63:0]),
+        .in_last       (hop_data[HOPS][64]),
+        .in_desc       (hop_data[HOPS][82:65]),
+        .in_ready      (hop_ready[HOPS]),
         .row_valid     (row_valid[g]),
         .row_data      (row_data[256*g +: 256]),
         .row_index     (row_index[5*g +: 5]),
@@ -225,7 +255,7 @@ module ldec_top (
 
   ldec_block_packer u_packer (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (east_rst_n),
     .scan_en         (scan_en),
     .row_valid       (row_valid),
     .row_data        (row_data),
@@ -260,7 +290,7 @@ module ldec_top (
 
   ldec_host_output u_host_output (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (east_rst_n),
     .scan_en        (scan_en),
     .queue_valid    (queue_valid),
     .queue_block    (queue_block),
@@ -280,17 +310,65 @@ module ldec_top (
   );
 
   // busy
+  logic [4:0] east_blocks_in_use;
+  logic       east_busy;
+  logic [4:0] east_busy_on;
+  logic [4:0] east_busy_off;
+
   ldec_busy_control u_busy_control (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (east_rst_n),
     .block_allocated (block_allocated),
     .block_released  (release_valid),
-    .busy_on         (busy_on),
-    .busy_off        (busy_off),
-    .blocks_in_use   (blocks_in_use),
-    .busy            (busy),
+    .busy_on         (east_busy_on),
+    .busy_off        (east_busy_off),
+    .blocks_in_use   (east_blocks_in_use),
+    .busy            (east_busy),
     .group_busy      (group_busy)
   );
+
+  // configuration east and status west, two registers each way along the north strip;
+  // a register change or a counter event takes effect two cycles later
+  logic [25:0] config_hop;
+  logic [5:0]  status_hop;
+  logic [1:0]  event_east;
+  logic [1:0]  event_hop;
+  logic        block_sent_west;
+  logic        host_stall_west;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      config_hop      <= {16'd4096, 5'd12, 5'd10};
+      blocks_in_use   <= '0;
+      busy            <= 1'b0;
+      block_sent_west <= 1'b0;
+      host_stall_west <= 1'b0;
+    end else begin
+      config_hop      <= {block_timeout, busy_on, busy_off};
+      blocks_in_use   <= status_hop[4:0];
+      busy            <= status_hop[5];
+      block_sent_west <= event_hop[0];
+      host_stall_west <= event_hop[1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge east_rst_n) begin
+    if (!east_rst_n) begin
+      east_block_timeout <= 16'd4096;
+      east_busy_on       <= 5'd12;
+      east_busy_off      <= 5'd10;
+      status_hop         <= '0;
+      event_east         <= '0;
+      event_hop          <= '0;
+    end else begin
+      east_block_timeout <= config_hop[25:10];
+      east_busy_on       <= config_hop[9:5];
+      east_busy_off      <= config_hop[4:0];
+      status_hop         <= {east_busy, east_blocks_in_use};
+      event_east         <= {host_stall, block_sent};
+      event_hop          <= event_east;
+    end
+  end
 
   // registers
   logic        reg_access;
@@ -315,8 +393,8 @@ module ldec_top (
     .busy_off       (busy_off),
     .blocks_in_use  (blocks_in_use),
     .busy           (busy),
-    .block_sent     (block_sent),
-    .host_stall     (host_stall)
+    .block_sent     (block_sent_west),
+    .host_stall     (host_stall_west)
   );
 
   // ring node 0

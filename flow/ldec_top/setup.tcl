@@ -4,6 +4,8 @@ set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 
 # synthesis
 set clock_period_ps 8510
+# the east end's reset synchroniser and the busy repeaters would otherwise merge with their equals
+set keep_registers {u_core_reset.stage* u_east_reset.stage* u_busy_control.busy_repeat u_busy_control.group_busy}
 
 # floorplan
 set utilization 0.50

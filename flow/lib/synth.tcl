@@ -14,6 +14,12 @@ foreach block $blocks { lappend slang_args --blackboxed-module $block }
 read_slang {*}$slang_args {*}[rtl_files $level]
 hierarchy -check -top $top
 
+# registers equal in function but placed apart, such as a second reset synchroniser, are not merged
+if {[info exists keep_registers]} {
+  yosys proc
+  foreach name $keep_registers { setattr -set keep 1 w:$name %ci1 t:\$adff t:\$aldff %u %i }
+}
+
 # generic synthesis, flat below the level and its hardened blocks
 synth -flatten -top $top -run :fine
 synth -top $top -run fine:check
