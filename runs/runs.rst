@@ -1,0 +1,58 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner with 5% OCV and 0.25 ns of setup uncertainty. Hold, overflow and DRC are blank until the stages that give them exist. The record of each run is beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - First synthesis, depth 8
+     - ``ldec_group``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 490,654
+     - r01_first_synthesis.rst
+   * - First synthesis
+     - ``ldec_top``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 323,023
+     - r01_first_synthesis.rst
+   * - Trial placement
+     - ``ldec_group``
+     - detailed placement
+     - +0.103
+     - 0
+     - 
+     - 
+     - 
+     - 614,216
+     - r02_trial_placement.rst
+   * - Trial placement, no bus pipeline
+     - ``ldec_top``
+     - detailed placement
+     - -9.954
+     - -18,337
+     - 
+     - 
+     - 
+     - 555,415
+     - r02_trial_placement.rst

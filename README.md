@@ -1,0 +1,51 @@
+# grudziadz-ldec
+
+grudziadz-ldec is a 24-link 8b/10b front-end link decoder for a detector readout aggregation chip, built in IHP SG13G2 at 117.5 MHz. It aligns and decodes each link, reassembles the chunks framed on it with a CRC-32 check, stores them in paged SRAM buffers and delivers them to the host in 1 KB blocks on a 256-bit port. Configuration, status and per-link error counters sit on a register ring on its own 40 MHz clock. The design has two levels: the link-group partition `ldec_group` (six links, two SRAMs), hardened once and placed four times, and the top `ldec_top` with the block buffer of eight SRAMs.
+
+![ldec_group after placement](doc/images/ldec_group_placed.png)
+
+The partition after placement: the two page-buffer SRAMs face each other across a shared channel at the north-west, and the link units, FIFOs and stitching unit fill the rest.
+
+## Status
+
+The RTL is complete at full size and passes its testbench. Both levels are synthesised and placed on their floorplans. Clock trees, routing, GDS and the full sign-off are not done yet, so nothing is signed off.
+
+| Target | Specification | Measured | Run (commit) |
+|---|---|---|---|
+| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | `make bench` (see runs/) |
+| Partition size | about 16,000 cells | 24,713 logic cells at `BYTE_FIFO_DEPTH` = 8 | runs/r01_first_synthesis.rst |
+| Top's own logic | about 12,000 cells | 13,509 logic cells | runs/r01_first_synthesis.rst |
+| Partition setup slack after placement | within 5% of 8.51 ns | +0.10 ns | runs/runs.rst |
+| Top setup slack after placement | within 5% of 8.51 ns | open | runs/runs.rst |
+| Mutants caught | 26 of 30, 14 of 20 in control | open | runs/runs.rst |
+| Flat insertion, skew, hold buffers, IR drop | 5.1 ns, 0.8 ns, 10%, 3% | not measured yet (no clock tree) | |
+
+## Building and testing
+
+The test command is `make ci`. It runs the reference-model tests, the four-state reset simulation, the testbench and mutants at both levels through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
+
+| Target | What it does |
+|---|---|
+| `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
+| `make mutants` | the testbench against mutants at both levels |
+| `make place-ldec_group`, `make place-ldec_top` | synthesis, scan, floorplan, power grid and placement of a level |
+| `make early` | sign-off's early checks on the placed partition and the top's netlist |
+| `make fourstate` | the four-state reset simulation in Icarus |
+| `make model` | the page manager's Murphi models (needs rumur; not in CI) |
+| `make images` | the layout pictures in doc/images |
+
+Tools: the installed `signoff` command is the project's sign-off, and the project writes none of its checks. The flow uses OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout's Python module and the IHP SG13G2 kit under `$PDK_ROOT`. `pytest` runs the reference model's tests.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file |
+| tb/ | the self-checking top-level testbench |
+| model/ | the Python reference model and the Murphi models of the page manager |
+| tests/ | reference-model tests, the model cross-check harness and the four-state simulation |
+| constraints/ | SDC of each level, both modes in one file |
+| flow/ | the Tcl flow library and the setup, floorplan, clock and ECO files of each level |
+| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| doc/ | the plan, the interface specification and the design review |
+| runs/ | the table of runs and a record of each run that decided something |
