@@ -15,7 +15,7 @@ library := flow/lib/paths.tcl flow/lib/init.tcl
 openroad = LEVEL=$* THREADS=$(THREADS) openroad -exit -no_init $(2) flow/lib/$(1).tcl > build/$*/$(1).log 2>&1 \
   || { tail -20 build/$*/$(1).log; exit 1; }
 
-.PHONY: all flow-ci early images test-model bench mutants fourstate model ci FORCE
+.PHONY: all flow-ci early images test-model bench mutants mutants-ldec_top mutants-ldec_group fourstate model ci FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -98,9 +98,12 @@ test-model:
 bench:
 	signoff run signoff/ldec_top.toml --only lock,design,bench --out build/signoff/ldec_top.bench
 
-mutants:
-	signoff run signoff/ldec_top.toml --only lock,design,bench,mutants --out build/signoff/ldec_top.mutants
-	signoff run signoff/ldec_group.toml --only lock,design,bench,mutants --out build/signoff/ldec_group.mutants
+SIGNOFF_CORES ?= 6
+
+mutants: mutants-ldec_top mutants-ldec_group
+
+mutants-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.mutants
 
 fourstate:
 	scripts/fourstate.sh
@@ -110,7 +113,9 @@ model:
 	$(MAKE) -f model/model.mk model
 
 # the test command of every landing
-ci: test-model fourstate mutants flow-ci early
+ci: test-model fourstate
+	$(MAKE) -j3 mutants-ldec_top mutants-ldec_group flow-ci THREADS=4 SIGNOFF_CORES=5
+	$(MAKE) early check-ldec_group THREADS=8
 
 clean-%:
 	rm -rf build/$*
