@@ -15,7 +15,7 @@ library := flow/lib/paths.tcl flow/lib/init.tcl
 openroad = LEVEL=$* THREADS=$(THREADS) openroad -exit -no_init $(2) flow/lib/$(1).tcl > build/$*/$(1).log 2>&1 \
   || { tail -20 build/$*/$(1).log; exit 1; }
 
-.PHONY: all flow-ci early images test-model bench mutants mutants-ldec_top mutants-ldec_group fourstate model ci FORCE
+.PHONY: all flow-ci early images test-model bench mutants fourstate model ci FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
