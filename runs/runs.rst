@@ -56,3 +56,13 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 555,415
      - r02_trial_placement.rst
+   * - Bus pipeline, east-end logic
+     - ``ldec_top``
+     - detailed placement
+     - -0.846
+     - -0.98
+     - 
+     - 
+     - 
+     - 568,060
+     - r03_bus_pipeline.rst
