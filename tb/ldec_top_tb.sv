@@ -13,11 +13,17 @@ module ldec_top_tb;
   localparam int REQUEST_SLOTS = 256;
   localparam logic [10:0] PAUSE_MARK = 11'h400;
   localparam logic [10:0] PAUSE_DISPARITY = 11'h200;
+  localparam logic [23:0] SLIP_MARK = 24'h80_0000;
 
   localparam int REQUEST_CHUNK = 0;
   localparam int REQUEST_IDLES = 1;
   localparam int REQUEST_SYMBOL = 2;
   localparam int REQUEST_CODE_ERRORS = 3;
+  localparam int REQUEST_REALIGN = 4;
+
+  // ways to bring a link back into lock after four code errors
+  localparam int REALIGN_RESTART = 0;
+  localparam int REALIGN_SHARED_BIT = 1;
 
   // control characters (byte value, sent with the control flag)
   localparam logic [7:0] K28_0 = 8'h1C;
@@ -50,6 +56,7 @@ module ldec_top_tb;
   localparam int ERROR_OUTSIDE = 6;
   localparam int ERROR_LOCK = 7;
   localparam int ERROR_DISABLE = 8;
+  localparam int ERROR_UNSEEN = 9;
 
   // link counters (group register 0x10 + 8 link + counter)
   localparam int COUNT_CODE = 0;
@@ -290,11 +297,14 @@ module ldec_top_tb;
   endfunction
 
   // link sources
-  logic [10:0] symbol_store [LINKS][SYMBOL_SLOTS];
+  logic [23:0] symbol_store [LINKS][SYMBOL_SLOTS];
   int          symbol_head [LINKS];
   int          symbol_tail [LINKS];
   logic [31:0] line_bits [LINKS];
   int          line_count [LINKS];
+  int          line_offset [LINKS];
+  int          slip_width [LINKS];
+  logic [9:0]  slip_bits [LINKS];
   bit          encoder_disparity [LINKS];
   int          rate_phase [LINKS];
   int          burst_left [LINKS];
@@ -329,7 +339,7 @@ module ldec_top_tb;
     return symbol_tail[link] - symbol_head[link];
   endfunction
 
-  function automatic void queue_symbol(int link, logic [10:0] symbol);
+  function automatic void queue_symbol(int link, logic [23:0] symbol);
     if (symbols_waiting(link) >= SYMBOL_SLOTS) begin
       fail($sformatf("link %0d: symbol store full", link));
       return;
@@ -374,6 +384,12 @@ module ldec_top_tb;
   function automatic void push_idles(int link, int count);
     for (int i = 0; i < count; i++)
       push_symbol(link, K28_5, 1);
+  endfunction
+
+  // extra line bits ahead of the next symbol move every later symbol to another offset
+  function automatic void push_slip(int link, int width, logic [9:0] bits);
+    queue_symbol(link, SLIP_MARK | (24'(width) << 16) | 24'(bits));
+    line_offset[link] = (line_offset[link] + width) % 10;
   endfunction
 
   function automatic void push_code_error(int link);
@@ -458,6 +474,7 @@ module ldec_top_tb;
     if (error == ERROR_DISPARITY)
       data[position] = disparity_error_byte(link);
     case (error)
+      ERROR_UNSEEN: ;
       ERROR_CODE, ERROR_START, ERROR_CONTROL: record_chunk(link, data, KIND_CUT, position);
       ERROR_DISPARITY: record_chunk(link, data, KIND_CUT_DISPARITY, position);
       ERROR_DISABLE: record_chunk(link, data, KIND_CUT_ANY, -1);
@@ -469,6 +486,7 @@ module ldec_top_tb;
       ERROR_START: expect_event(link, COUNT_CODE, 1, 1);
       ERROR_CONTROL: expect_event(link, COUNT_CODE, 1, 1);
       ERROR_DISABLE: expect_event(link, COUNT_CHUNKS, 0, 1);
+      ERROR_UNSEEN: ;
       default: begin
         if (kind == KIND_CRC)
           expect_event(link, COUNT_CRC, 1, 1);
@@ -549,6 +567,41 @@ module ldec_top_tb;
     request(link, REQUEST_CODE_ERRORS, count, 0, 0);
   endfunction
 
+  function automatic void request_realign(int link, int way);
+    request(link, REQUEST_REALIGN, way, 0, 0);
+  endfunction
+
+  // lock is lost after four code errors and taken again on the third comma at one offset
+  function automatic void push_realign(int link, int way);
+    int         none [3];
+    logic [9:0] comma;
+    bit         disparity;
+    none = '{-1, -1, -1};
+    for (int i = 0; i < 4; i++)
+      push_code_error(link);
+    expect_event(link, COUNT_CODE, 4, 4);
+    expect_event(link, COUNT_LOCK, 1, 1);
+    if (way == REALIGN_RESTART) begin
+      // two commas, then two at another offset: the count starts again, so the chunk after them is never seen
+      push_idles(link, 2);
+      push_slip(link, random_range(1, 9), 10'h155);
+      push_idles(link, 2);
+      queue_chunk(link, 30, ERROR_UNSEEN, 0, none);
+      push_idles(link, 1);
+    end else begin
+      // a comma at offset 0, then two commas sharing one bit in one window (offsets 0 and 9), counted in line order
+      if (line_offset[link] != 0)
+        push_slip(link, 10 - line_offset[link], 10'h155);
+      push_idles(link, 1);
+      disparity = encoder_disparity[link];
+      comma = encode(K28_5, 1, disparity);
+      push_idles(link, 1);
+      push_slip(link, 9, comma >> 1);
+      push_idles(link, 2);
+    end
+    queue_chunk(link, 30, ERROR_NONE, 0, none);
+  endfunction
+
   // traffic of the run, as requests
   function automatic void plan_traffic(int link);
     int length;
@@ -556,7 +609,7 @@ module ldec_top_tb;
     length = random_range(length_min, length_max);
     error = ERROR_NONE;
     if (error_type[link] != ERROR_NONE && chance(error_percent))
-      error = error_type[link];
+      error = error_type[link] < 0 ? random_range(ERROR_CODE, ERROR_LOCK) : error_type[link];
     case (error)
       ERROR_OUTSIDE: begin
         case (random32() % 3)
@@ -595,6 +648,7 @@ module ldec_top_tb;
                                  request_pause[link][slot]);
       REQUEST_IDLES: push_idles(link, request_value[link][slot]);
       REQUEST_SYMBOL: push_symbol(link, request_value[link][slot], request_error[link][slot] != 0);
+      REQUEST_REALIGN: push_realign(link, request_value[link][slot]);
       default: begin
         for (int i = 0; i < request_value[link][slot]; i++)
           push_code_error(link);
@@ -616,9 +670,17 @@ module ldec_top_tb;
   // in pairs, so that the symbols queued behind the mark keep their running disparity
   function automatic logic [9:0] next_symbol(int link);
     bit          disparity;
-    logic [10:0] symbol;
+    logic [23:0] symbol;
     if (symbols_waiting(link) == 0)
       refill(link);
+    while (symbols_waiting(link) > 0 && symbol_store[link][symbol_head[link] & (SYMBOL_SLOTS - 1)][23]) begin
+      symbol = symbol_store[link][symbol_head[link] & (SYMBOL_SLOTS - 1)];
+      slip_width[link] = symbol[19:16];
+      slip_bits[link] = symbol[9:0];
+      symbol_head[link]++;
+      if (symbols_waiting(link) == 0)
+        refill(link);
+    end
     if (symbols_waiting(link) > 0) begin
       symbol = symbol_store[link][symbol_head[link] & (SYMBOL_SLOTS - 1)];
       if (symbol[10] && pause_release[link] && !pause_odd[link]) begin
@@ -673,11 +735,18 @@ module ldec_top_tb;
   always @(posedge clk) begin
     logic [239:0] symbols;
     logic [23:0]  valids;
+    logic [9:0]   symbol;
     cycle_count++;
     for (int link = 0; link < LINKS; link++) begin
       if (valid_now(link)) begin
         if (line_count[link] < 10) begin
-          line_bits[link] = line_bits[link] | ({22'd0, next_symbol(link)} << line_count[link]);
+          symbol = next_symbol(link);
+          if (slip_width[link] != 0) begin
+            line_bits[link] = line_bits[link] | ({22'd0, slip_bits[link] & ~(10'h3FF << slip_width[link])} << line_count[link]);
+            line_count[link] += slip_width[link];
+            slip_width[link] = 0;
+          end
+          line_bits[link] = line_bits[link] | ({22'd0, symbol} << line_count[link]);
           line_count[link] += 10;
         end
         symbols[10*link +: 10] = line_bits[link][9:0];
@@ -1079,6 +1148,17 @@ module ldec_top_tb;
   always @(negedge rst_n)
     scoreboard_reset();
 
+  // assertion acts at once on the outputs
+  always @(negedge rst_n) begin
+    #(1.0);
+    if (judging && !rst_n) begin
+      if (link_busy != 0)
+        fail($sformatf("link_busy %06h 1 ns after rst_n fell", link_busy));
+      if (host_valid)
+        fail("host_valid high 1 ns after rst_n fell");
+    end
+  end
+
   // register ring
   logic [55:0] ring_collect;
   int          ring_collect_length;
@@ -1248,6 +1328,19 @@ module ldec_top_tb;
       fail($sformatf("HOST_STALLS reads %0d, %0d stall cycles were seen", result, host_stall_cycles));
   endtask
 
+  // once traffic has drained: no block in use, every page free and every link locked
+  task automatic check_idle_status();
+    logic [31:0] status;
+    ring_read(0, 8'h03, status);
+    if (status != 0)
+      fail($sformatf("top STATUS %08h after the traffic drained", status));
+    for (int group = 0; group < GROUPS; group++) begin
+      ring_read(group + 1, 8'h04, status);
+      if (status != 32'h0040_003F)
+        fail($sformatf("group %0d STATUS %08h after the traffic drained", group, status));
+    end
+  endtask
+
   // common steps
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -1348,6 +1441,7 @@ module ldec_top_tb;
     check_expected_counters(0);
     check_expected_counters(LINKS - 1);
     check_top_counters();
+    check_idle_status();
   endtask
 
   task automatic run_short_chunks();
@@ -1388,6 +1482,7 @@ module ldec_top_tb;
       check_counter(link, COUNT_LOST, lost_count[link], lost_count[link]);
     end
     check_top_counters();
+    check_idle_status();
   endtask
 
   task automatic run_errors();
@@ -1396,7 +1491,7 @@ module ldec_top_tb;
     allow_loss = 0;
     ring_write(0, 8'h01, 200);
     for (int link = 0; link < LINKS; link++)
-      error_type[link] = link % 8;
+      error_type[link] = -1;
     error_percent = 40;
     length_min = 20;
     length_max = 60;
@@ -1413,6 +1508,7 @@ module ldec_top_tb;
     while (symbols_waiting(8) != 0 || requests_waiting(8) != 0)
       wait_cycles(1);
     request_chunk(8, 900, ERROR_DISABLE, 0);
+    expect_event(8, COUNT_LOCK, 1, 1);
     wait_cycles(100);
     ring_write(2, 8'h01, 8'h3B);
     wait_cycles(20);
@@ -1425,17 +1521,8 @@ module ldec_top_tb;
     inner_controls = 0;
     wait_drained(6000);
     check_delivery();
-    for (int link = 0; link < 8; link++) begin
-      check_counter(link, COUNT_CHUNKS, expected_low[link][COUNT_CHUNKS], expected_high[link][COUNT_CHUNKS]);
-      check_counter(link, COUNT_CODE, expected_low[link][COUNT_CODE], expected_high[link][COUNT_CODE]);
-    end
-    check_counter(2, COUNT_DISPARITY, expected_low[2][COUNT_DISPARITY], expected_high[2][COUNT_DISPARITY]);
-    check_counter(3, COUNT_CRC, expected_low[3][COUNT_CRC], expected_high[3][COUNT_CRC]);
-    check_counter(7, COUNT_LOCK, expected_low[7][COUNT_LOCK], expected_high[7][COUNT_LOCK]);
-    check_counter(7, COUNT_DISPARITY, 0, 0);
-    check_counter(3, COUNT_TRUNCATED, 0, 0);
-    check_counter(8, COUNT_CHUNKS, expected_low[8][COUNT_CHUNKS], expected_high[8][COUNT_CHUNKS]);
-    check_counter(8, COUNT_LOCK, 1, 1);
+    for (int link = 2; link < 9; link += 3)
+      check_expected_counters(link);
 
     // source busy on and off
     for (int link = 0; link < LINKS; link++)
@@ -1459,6 +1546,7 @@ module ldec_top_tb;
     ring_read(2, 8'h04, status);
     if (status[13:8] != 0)
       fail($sformatf("group 1 STATUS %08h after K28.3 on link 10", status));
+    check_idle_status();
   endtask
 
   // group 0 pages and the commit queue run out while the host is stalled
@@ -1477,16 +1565,23 @@ module ldec_top_tb;
     ready_mode = READY_NEVER;
     wait_cycles(40);
 
-    // groups 1 to 3 fill the block buffer
-    set_traffic(1, 6, LINKS - 1);
-    for (int i = 0; i < 30; i++) begin
-      ring_read(0, 8'h03, status);
-      if (status[4:0] == 16)
-        break;
+    // groups 1 to 3 fill the block buffer twice, so that every block is used again after its release
+    for (int fill = 0; fill < 2; fill++) begin
+      set_traffic(1, 6, LINKS - 1);
+      for (int i = 0; i < 30; i++) begin
+        ring_read(0, 8'h03, status);
+        if (status[4:0] == 16)
+          break;
+      end
+      if (status[4:0] != 16)
+        fail($sformatf("block buffer never filled (STATUS %08h)", status));
+      set_traffic(0, 6, LINKS - 1);
+      if (fill == 0) begin
+        ready_mode = READY_ALWAYS;
+        wait_drained(4000);
+        ready_mode = READY_NEVER;
+      end
     end
-    if (status[4:0] != 16)
-      fail($sformatf("block buffer never filled (STATUS %08h)", status));
-    set_traffic(0, 6, LINKS - 1);
 
     // one-page chunks on link 0 until the group's egress is held
     previous = 64;
@@ -1658,6 +1753,7 @@ module ldec_top_tb;
     if (link_busy != 0)
       fail($sformatf("link_busy %06h after group 2's PAGE_THRESHOLD fell to 16", link_busy));
     check_top_counters();
+    check_idle_status();
   endtask
 
   task automatic run_timeouts();
@@ -1704,6 +1800,27 @@ module ldec_top_tb;
     wait_drained(2000);
     ring_write(1, 8'h02, 512);
 
+    // every group's open block closed by BLOCK_TIMEOUT, not before
+    begin
+      int group_parts [GROUPS];
+      for (int group = 0; group < GROUPS; group++) begin
+        group_parts[group] = part_count[6 * group + group + 1];
+        request_chunk(6 * group + group + 1, 40, ERROR_NONE, 0);
+      end
+      for (int group = 0; group < GROUPS; group++)
+        while (symbols_waiting(6 * group + group + 1) != 0 || requests_waiting(6 * group + group + 1) != 0)
+          wait_cycles(1);
+      idle_from = cycle_count;
+      wait_cycles(120 + 250);
+      for (int group = 0; group < GROUPS; group++) begin
+        if (part_count[6 * group + group + 1] == group_parts[group])
+          fail($sformatf("group %0d: open block not closed %0d cycles after its last chunk", group, cycle_count - idle_from));
+        else if (part_cycle[6 * group + group + 1] < idle_from + 120)
+          fail($sformatf("group %0d: block closed %0d cycles after its last chunk, BLOCK_TIMEOUT is 120", group,
+                         part_cycle[6 * group + group + 1] - idle_from));
+      end
+    end
+
     // no block timeout with BLOCK_TIMEOUT at zero
     ring_write(0, 8'h01, 0);
     parts = part_count[7];
@@ -1729,6 +1846,7 @@ module ldec_top_tb;
     wait_drained(6000);
     check_delivery();
     check_top_counters();
+    check_idle_status();
   endtask
 
   task automatic run_long_chunks();
@@ -1753,6 +1871,7 @@ module ldec_top_tb;
     for (int link = 0; link < LINKS; link += 6)
       check_counter(link, COUNT_TRUNCATED, delivered_truncated[link], delivered_truncated[link]);
     check_top_counters();
+    check_idle_status();
   endtask
 
   task automatic run_ring();
@@ -1774,39 +1893,35 @@ module ldec_top_tb;
       ring_expect(group + 1, 8'h01, 32'h3F);
       ring_expect(group + 1, 8'h02, 512);
       ring_expect(group + 1, 8'h03, 16);
-      ring_expect(group + 1, 8'h04, 32'h0040_003F);
-      if (group == 0)
-        for (int counter = 0; counter < 7; counter++)
-          ring_expect(group + 1, 8'h10 + counter, 0);
-      else
-        ring_expect(group + 1, 8'h10 + 8 * 5 + group + 2, 0);
     end
 
-    // counters: framing errors outside chunks, then a write clears them
+    // every kind of error on every link, and every counter read back
     ring_write(0, 8'h01, 200);
     for (int link = 0; link < LINKS; link++) begin
       for (int i = 0; i <= link % 4; i++) begin
         request_symbol(link, random32(), 0);
+        expect_event(link, COUNT_CODE, 1, 1);
         request_idles(link, 2);
       end
-      if (link == 1 || link == 19) begin
-        request_chunk(link, 30, ERROR_CRC, 10);
-        request_idles(link, 2);
-        request_chunk(link, 30, ERROR_DISPARITY, 12);
-        request_idles(link, 2);
-        request_chunk(link, 30, ERROR_NONE, 0);
-        request_code_errors(link, 4);
-        request_idles(link, 8);
-      end
+      request_chunk(link, 30, ERROR_CRC, random_range(2, 29));
+      request_idles(link, 2);
+      request_chunk(link, 30, ERROR_DISPARITY, random_range(1, 28));
+      request_idles(link, 2);
+      request_chunk(link, 30, ERROR_CODE, random_range(1, 28));
+      request_idles(link, 2);
+      request_chunk(link, 30, ERROR_CONTROL, random_range(1, 28));
+      request_idles(link, 2);
+      request_chunk(link, 30, ERROR_NONE, 0);
+      request_realign(link, REALIGN_RESTART);
+      request_idles(link, 2);
+      request_realign(link, REALIGN_SHARED_BIT);
+      request_idles(link, 8);
     end
     wait_drained(3000);
+    check_delivery();
     for (int link = 0; link < LINKS; link++) begin
-      check_counter(link, COUNT_CODE, link % 4 + 1 + (link == 1 || link == 19), link % 4 + 1 + 4 * (link == 1 || link == 19));
+      check_expected_counters(link);
       if (link == 1 || link == 19) begin
-        check_counter(link, COUNT_CRC, 1, 1);
-        check_counter(link, COUNT_DISPARITY, 1, 1);
-        check_counter(link, COUNT_CHUNKS, 1, 1);
-        check_counter(link, COUNT_LOCK, 1, 1);
         for (int counter = 0; counter < 7; counter++)
           ring_write(link / 6 + 1, 8'h10 + 8 * (link % 6) + counter, 32'hFFFF_FFFF);
         for (int counter = 0; counter < 7; counter++)
@@ -1866,13 +1981,15 @@ module ldec_top_tb;
         fail($sformatf("frame to node %0d came back with status %0d data %08h", node, status, result));
     end
 
-    // a frame that already carries a status passes unchanged
-    begin
+    // a frame that already carries a status passes every node unchanged, and writes nothing
+    for (int node = 0; node <= 4; node++) begin
       logic [55:0] answer;
-      ring_frame({32'h0000_0000, 8'h01, 8'd1, 8'h11}, 7, returned, answer);
-      if (!returned || answer != {32'h0000_0000, 8'h01, 8'd1, 8'h11})
-        fail($sformatf("frame with status 1 came back as %014h", answer));
-      ring_expect(1, 8'h01, 32'h3F);
+      logic [55:0] frame;
+      frame = {32'h0000_0001 + node, 8'h02, 8'(node), 4'(node % 3 + 1), 4'h1};
+      ring_frame(frame, 7, returned, answer);
+      if (!returned || answer != frame)
+        fail($sformatf("frame %014h with a status came back as %014h", frame, answer));
+      ring_expect(node, 8'h02, node == 0 ? 32'h0A0C : 512);
     end
 
     // frames of the wrong length are dropped whole
@@ -1890,6 +2007,7 @@ module ldec_top_tb;
     check_delivery();
     ring_write(0, 8'h04, 0);
     ring_expect(0, 8'h04, 0);
+    check_idle_status();
   endtask
 
   task automatic run_resets();
@@ -1910,8 +2028,13 @@ module ldec_top_tb;
     wait_cycles(40);
     set_traffic(1, 0, LINKS - 1);
 
-    // core reset alone, at its minimum length, with an access right after it
-    wait_cycles(random_range(900, 1300));
+    // core reset alone, at its minimum length, with busy high on every link and an access right after it
+    wait_cycles(random_range(700, 1000));
+    for (int group = 1; group <= 4; group++)
+      ring_write(group, 8'h03, 127);
+    wait_cycles(4);
+    if (link_busy != 24'hFF_FFFF)
+      fail($sformatf("link_busy %06h with PAGE_THRESHOLD above the free pages of every group", link_busy));
     pulse_reset(1, 0, 100.0);
     ring_access(0, 2, 8'h02, 0, status, result, returned);
     if (!(status == 2 || (status == 1 && result == 512)))
@@ -1968,6 +2091,7 @@ module ldec_top_tb;
     ready_mode = READY_ALWAYS;
     wait_drained(8000);
     check_delivery();
+    check_idle_status();
   endtask
 
   // a reset in each ring_clk cycle of an access: it completes whole or not at all
@@ -2053,6 +2177,7 @@ module ldec_top_tb;
     ring_write(0, 8'h01, 100);
     wait_drained(4000);
     check_delivery();
+    check_idle_status();
   endtask
 
   task automatic run_reset_core_access();
@@ -2134,6 +2259,7 @@ module ldec_top_tb;
     set_traffic(0, 0, LINKS - 1);
     wait_drained(4000);
     check_delivery();
+    check_idle_status();
   endtask
 
   // clocks
@@ -2166,6 +2292,7 @@ module ldec_top_tb;
     check_crc();
     for (int link = 0; link < LINKS; link++) begin
       line_count[link] = random_range(0, 9);
+      line_offset[link] = line_count[link];
       line_bits[link] = 0;
       encoder_disparity[link] = random32() % 2;
       rate_phase[link] = random_range(0, 46);
