@@ -1641,6 +1641,10 @@ module ldec_top_tb;
     ready_percent = 80;
     wait_cycles(2500);
     ready_mode = READY_ALWAYS;
+
+    // a write to another register leaves the counters alone
+    for (int group = 1; group <= 4; group++)
+      ring_write(group, 8'h03, 16);
     finish_lossy_run();
     for (int link = 1; link < 6; link++) begin
       check_counter(link, COUNT_TRUNCATED, delivered_truncated[link], delivered_truncated[link]);
@@ -1919,6 +1923,8 @@ module ldec_top_tb;
     end
     wait_drained(3000);
     check_delivery();
+    for (int group = 1; group <= 4; group++)
+      ring_write(group, 8'h02, 512);
     for (int link = 0; link < LINKS; link++) begin
       check_expected_counters(link);
       if (link == 1 || link == 19) begin
