@@ -57,6 +57,7 @@ module ldec_top_tb;
   localparam int ERROR_LOCK = 7;
   localparam int ERROR_DISABLE = 8;
   localparam int ERROR_UNSEEN = 9;
+  localparam int ERROR_DISPARITY_PAIR = 10;
 
   // link counters (group register 0x10 + 8 link + counter)
   localparam int COUNT_CODE = 0;
@@ -473,16 +474,23 @@ module ldec_top_tb;
     end
     if (error == ERROR_DISPARITY)
       data[position] = disparity_error_byte(link);
+
+    // D.3.3 twice from the wrong column: the 3b/4b part alone is in error, once in each polarity
+    if (error == ERROR_DISPARITY_PAIR) begin
+      data[position] = 8'h63;
+      data[position + 1] = 8'h63;
+    end
     case (error)
       ERROR_UNSEEN: ;
       ERROR_CODE, ERROR_START, ERROR_CONTROL: record_chunk(link, data, KIND_CUT, position);
-      ERROR_DISPARITY: record_chunk(link, data, KIND_CUT_DISPARITY, position);
+      ERROR_DISPARITY, ERROR_DISPARITY_PAIR: record_chunk(link, data, KIND_CUT_DISPARITY, position);
       ERROR_DISABLE: record_chunk(link, data, KIND_CUT_ANY, -1);
       default: record_chunk(link, data, kind, -1);
     endcase
     case (error)
       ERROR_CODE: expect_event(link, COUNT_CODE, 1, 1);
       ERROR_DISPARITY: expect_event(link, COUNT_DISPARITY, 1, 1);
+      ERROR_DISPARITY_PAIR: expect_event(link, COUNT_DISPARITY, 2, 2);
       ERROR_START: expect_event(link, COUNT_CODE, 1, 1);
       ERROR_CONTROL: expect_event(link, COUNT_CODE, 1, 1);
       ERROR_DISABLE: expect_event(link, COUNT_CHUNKS, 0, 1);
@@ -505,7 +513,8 @@ module ldec_top_tb;
         push_symbol(link, other_control(), 1);
       if (inner_controls && chance(6))
         push_symbol(link, chance(70) ? K28_5 : (chance(50) ? K28_2 : K28_3), 1);
-      if (i == position && error == ERROR_DISPARITY)
+      if ((i == position && (error == ERROR_DISPARITY || error == ERROR_DISPARITY_PAIR)) ||
+          (i == position + 1 && error == ERROR_DISPARITY_PAIR))
         push_disparity_error(link, data[i]);
       else
         push_symbol(link, data[i], 0);
@@ -1909,7 +1918,7 @@ module ldec_top_tb;
       end
       request_chunk(link, 30, ERROR_CRC, random_range(2, 29));
       request_idles(link, 2);
-      request_chunk(link, 30, ERROR_DISPARITY, random_range(1, 28));
+      request_chunk(link, 30, ERROR_DISPARITY_PAIR, random_range(1, 27));
       request_idles(link, 2);
       request_chunk(link, 30, ERROR_CODE, random_range(1, 28));
       request_idles(link, 2);
