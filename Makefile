@@ -36,6 +36,9 @@ build/%/global_place.sum: build/%/floorplan.odb FORCE
 build/%/detail_place.sum: build/%/global_place.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/detail_place.tcl flow/$*/setup.tcl constraints/$*.sdc $< $(call block_views,$*)
 
+build/%/clock.sum: build/%/detail_place.odb FORCE
+	@scripts/stamp $@ $(library) flow/lib/clock.tcl flow/lib/clock_tree.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.sdc $< $(call block_views,$*)
+
 build/ldec_group/abstract.sum: build/ldec_group/detail_place.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/abstract.tcl constraints/ldec_group.sdc $<
 
@@ -53,6 +56,9 @@ build/%/global_place.odb: build/%/global_place.sum
 build/%/detail_place.odb: build/%/detail_place.sum
 	$(call openroad,detail_place)
 
+build/%/clock.odb: build/%/clock.sum
+	$(call openroad,clock)
+
 # partition views, one corner a session
 build/ldec_group/ldec_group.lef: build/ldec_group/abstract.sum
 	$(foreach corner,$(CORNERS),LEVEL=ldec_group CORNER=$(corner) openroad -exit -no_init flow/lib/abstract.tcl \
@@ -64,6 +70,7 @@ synth-%: build/%/synth.v ;
 floorplan-%: build/%/floorplan.odb ;
 global_place-%: build/%/global_place.odb ;
 place-%: build/%/detail_place.odb ;
+clock-%: build/%/clock.odb ;
 abstract-ldec_group: build/ldec_group/ldec_group.lef ;
 
 check-%: build/%/detail_place.odb

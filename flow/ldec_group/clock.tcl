@@ -1,6 +1,24 @@
 # tree builder settings; the kit's fanout limit of 8 binds the leaves as well
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-set cts_root_buffer sg13g2_buf_16
+set cts_root_buffer sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 50
-set cts_buffer_distance 100
+set cts_buffer_distance 400
+
+# the kit's limit, which the builder leaves at the roots of small trees
+set max_fanout 8
+
+# the 390 clock gates and the sram clock pins form the builder's macro tree
+set cts_macro_cluster_size 8
+set cts_macro_cluster_diameter 300
+
+# spread of clk at the slow corner closed from below
+set clock_spread 0.28
+set clock_trim_step 0.15
+set clock_trim_buffer sg13g2_buf_2
+
+# ties on sram pins
+set sram_tie_fanout 4
+
+# hold repair
+set hold_margin 0.05

@@ -1,0 +1,219 @@
+# arrival in ns of every sink of clk (flops and sram clock pins) at one corner, by database pin
+proc sink_arrivals {corner} {
+  set arrivals {}
+  dict for {pin times} [dict get [::clock_arrival::latencies] clk] {
+    dict set arrivals [sta::sta_to_db_pin $pin] [expr {[dict get $times $corner] * 1e9}]
+  }
+  return $arrivals
+}
+
+# the cells that drive a sink's clock, nearest the sink first
+proc clock_drivers {iterm} {
+  set drivers {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+    }
+    if {$driver eq ""} break
+    lappend drivers $driver
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $drivers
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Delays early sinks by one buffer ahead of the highest tree cell whose sinks all stay under the latest
+# arrival, or ahead of the sink itself. The tree builder balances gated branches coarsely, so the spread
+# is closed here from below.
+set clock_trims 0
+proc trim_early_sinks {corner spread step buffer} {
+  set arrivals [sink_arrivals $corner]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set lower [expr {$latest - $spread}]
+  set latest_below {}
+  set drivers {}
+  dict for {iterm time} $arrivals {
+    dict set drivers $iterm [clock_drivers $iterm]
+    foreach cell [dict get $drivers $iterm] {
+      if {![dict exists $latest_below $cell] || [dict get $latest_below $cell] < $time} { dict set latest_below $cell $time }
+    }
+  }
+  set chosen {}
+  dict for {iterm time} $arrivals {
+    if {$time >= $lower} continue
+    set target $iterm
+    foreach cell [lreverse [dict get $drivers $iterm]] {
+      if {[dict exists $chosen $cell]} { set target ""; break }
+      if {[dict get $latest_below $cell] + $step <= $latest} { set target $cell; break }
+    }
+    if {$target eq "" || $time + $step > $latest} continue
+    dict set chosen $target 1
+  }
+  foreach target [dict keys $chosen] {
+    if {[string match *dbITerm* $target]} {
+      set pin $target
+    } else {
+      set pin [$target findITerm A]
+      if {$pin eq "NULL"} { set pin [$target findITerm CLK] }
+    }
+    lassign [[$pin getInst] getLocation] x y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set name clock_trim_[incr ::clock_trims]
+    insert_buffer -buffer_cell $buffer -load_pins [get_pins [pin_name $pin]] -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+  puts [format "trim: latest %.3f ns, %d sinks before %.3f ns, %d buffers" $latest \
+    [llength [lmap time [dict values $arrivals] { if {$time < $lower} { set time } else continue }]] $lower [dict size $chosen]]
+  return [dict size $chosen]
+}
+
+# Splits the loads of every clock cell that drives more than the fanout limit among new buffers, one per
+# group of nearby loads. With a long buffer distance the builder lets the root of a small tree drive all
+# of its clusters.
+set clock_splits 0
+proc split_clock_fanout {limit buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set driven 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driven 1 } else { lappend loads $iterm }
+    }
+    if {$driven && [llength $loads] > $limit} { lappend drivers $net $loads }
+  }
+  foreach {net loads} $drivers {
+    set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set sorted [lsort -real -index 0 [lmap iterm $loads { list [lindex [[$iterm getInst] getLocation] 0] $iterm }]]
+    for {set first 0} {$first < [llength $sorted]} {incr first $size} {
+      set group [lmap entry [lrange $sorted $first [expr {$first + $size - 1}]] { lindex $entry 1 }]
+      set x 0.0
+      set y 0.0
+      foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set name clock_split_[incr ::clock_splits]
+      set pins {}
+      foreach iterm $group { lappend pins [get_pins [pin_name $iterm]] }
+      insert_buffer -buffer_cell $buffer -load_pins $pins \
+        -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {$x / [llength $group] / $dbu}] [expr {$y / [llength $group] / $dbu}]]
+    }
+  }
+  puts "split: [expr {[llength $drivers] / 2}] clock nets over a fanout of $limit, $::clock_splits buffers"
+}
+
+# insertion at the flops of clk, its spread, and the sram clock pins against the flops, at each corner
+proc clock_figures {stage corners} {
+  global build
+  set figures {}
+  foreach corner $corners {
+    set flops {}
+    set srams {}
+    dict for {iterm time} [sink_arrivals $corner] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { lappend srams $time } else { lappend flops $time }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    set earliest [tcl::mathfunc::min {*}$flops]
+    set latest [tcl::mathfunc::max {*}$flops]
+    lappend figures [format "%s insertion_ns %.3f spread_ns %.3f earliest_ns %.3f latest_ns %.3f sram_lead_ns %.3f flops %d sram_pins %d" \
+      $corner $mean [expr {$latest - $earliest}] $earliest $latest [expr {$mean - [tcl::mathfunc::min {*}$srams]}] \
+      [llength $flops] [llength $srams]]
+  }
+  set channel [open $build/reports/$stage.clock w]
+  puts $channel [join $figures "\n"]
+  close $channel
+  puts [join $figures "\n"]
+}
+
+# cells that hold repair added, their area against the standard-cell area, and how many sit on sram inputs
+proc hold_figures {stage cells_before} {
+  global build
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set known [dict create]
+  foreach name $cells_before { dict set known $name 1 }
+  set added 0
+  set added_area 0.0
+  set cell_area 0.0
+  set at_srams 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $known [$inst getName]]} continue
+    incr added
+    set added_area [expr {$added_area + $area}]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} { incr at_srams; break }
+      }
+    }
+  }
+  set figures [format "hold_cells %d hold_area_um2 %.0f cell_area_um2 %.0f hold_area_pct %.2f hold_cells_at_srams %d" \
+    $added $added_area $cell_area [expr {100.0 * $added_area / $cell_area}] $at_srams]
+  set channel [open $build/reports/$stage.hold w]
+  puts $channel $figures
+  close $channel
+  puts $figures
+}
+
+# worst hold slack at each corner
+proc report_hold {stage} {
+  global build
+  set channel [open $build/reports/$stage.hold a]
+  foreach scene [sta::scenes] {
+    set slack [sta::worst_slack_scene $scene min]
+    puts $channel [format "%s hold_slack_ns %.3f" $scene [expr {$slack * 1e9}]]
+  }
+  close $channel
+  tee -file $build/reports/$stage.txt -append -quiet {report_checks -path_delay min -group_path_count 5 -format end}
+}
+
+# Ties shared among eight sram bit-mask pins exceed the pins' 0.38 ns slew limit, so those nets are split
+# into groups of at most limit loads, each with a tie of its own beside it.
+proc split_sram_ties {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} continue
+    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] { if {$iterm ne $output} { set iterm } else continue }]
+    if {[llength $loads] <= $limit} continue
+    if {![llength [lmap iterm $loads { if {[[[$iterm getInst] getMaster] isBlock]} { set iterm } else continue }]]} continue
+    set loads [lmap pair [lsort -integer -index 0 [lmap iterm $loads { list [[$iterm getBBox] xMin] $iterm }]] { lindex $pair 1 }]
+    for {set first $limit} {$first < [llength $loads]} {incr first $limit} {
+      set group [lrange $loads $first [expr {$first + $limit - 1}]]
+      set name "[$inst getName]_[incr split]"
+      set tie [odb::dbInst_create $block $master $name]
+      set tie_net [odb::dbNet_create $block $name]
+      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $tie_net
+      }
+      set box [[lindex $group 0] getBBox]
+      $tie setLocation [$box xMin] [$box yMin]
+      $tie setPlacementStatus PLACED
+    }
+  }
+  puts "ties: $split added where srams share them"
+}
