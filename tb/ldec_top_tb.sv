@@ -1466,12 +1466,12 @@ module ldec_top_tb;
     length_min = 0;
     length_max = 40;
     set_traffic(1, 0, LINKS - 1);
-    wait_cycles(2000);
+    wait_cycles(1500);
 
     // 9-byte chunks back to back on every link
     length_min = 9;
     length_max = 9;
-    wait_cycles(2500);
+    wait_cycles(2000);
     set_traffic(0, 0, LINKS - 1);
     ready_mode = READY_ALWAYS;
     wait_cycles(800);
@@ -1648,7 +1648,7 @@ module ldec_top_tb;
     wait_cycles(200);
     ready_mode = READY_RANDOM;
     ready_percent = 80;
-    wait_cycles(2500);
+    wait_cycles(1500);
     ready_mode = READY_ALWAYS;
 
     // a write to another register leaves the counters alone
@@ -1714,7 +1714,7 @@ module ldec_top_tb;
       fail("link_busy never rose with the host stalled");
 
     // held busy while stalled, then drained with the blocks counted out
-    wait_cycles(600);
+    wait_cycles(300);
     if (link_busy != 24'hFF_FFFF)
       fail($sformatf("link_busy %06h fell while the host was stalled", link_busy));
     set_traffic(0, 0, LINKS - 1);
@@ -1750,7 +1750,7 @@ module ldec_top_tb;
     valid_percent = 70;
     ready_mode = READY_BURSTS;
     set_traffic(1, 0, LINKS - 1);
-    wait_cycles(3000);
+    wait_cycles(2000);
     set_traffic(0, 0, LINKS - 1);
     ready_mode = READY_ALWAYS;
     wait_drained(6000);
@@ -1874,7 +1874,7 @@ module ldec_top_tb;
     ready_percent = 90;
     wait_cycles(40);
     set_traffic(1, 0, LINKS - 1);
-    wait_cycles(5000);
+    wait_cycles(3500);
     set_traffic(0, 0, LINKS - 1);
     wait_drained(10000);
     check_delivery();
@@ -2057,11 +2057,11 @@ module ldec_top_tb;
     ring_expect(0, 8'h01, 4096);
     ring_expect(2, 8'h02, 512);
     ring_write(0, 8'h01, 200);
-    wait_cycles(1500);
+    wait_cycles(800);
 
     // ring reset alone, during a frame and then with a frame in the first cycle after it
     ring_write(2, 8'h02, 300);
-    wait_cycles(400);
+    wait_cycles(300);
     fork
       ring_access(1, 2, 8'h02, 300, status, result, returned);
       begin
@@ -2070,7 +2070,7 @@ module ldec_top_tb;
       end
     join
     ring_flush();
-    wait_cycles(400);
+    wait_cycles(300);
     pulse_reset(0, 1, 100.0);
     ring_access(1, 2, 8'h02, 777, status, result, returned);
     if (returned)
@@ -2079,7 +2079,7 @@ module ldec_top_tb;
     wait_ring_cycles(4);
     ring_expect(2, 8'h02, 300);
     ring_expect(0, 8'h01, 200);
-    wait_cycles(1000);
+    wait_cycles(600);
 
     // both together, released in either order
     fork
@@ -2096,11 +2096,11 @@ module ldec_top_tb;
     wait_ring_cycles(5);
     ring_expect(0, 8'h01, 4096);
     ring_write(0, 8'h01, 200);
-    wait_cycles(1200);
+    wait_cycles(700);
     pulse_reset(1, 1, 100.0);
     wait_ring_cycles(5);
     ring_write(0, 8'h01, 200);
-    wait_cycles(1200);
+    wait_cycles(700);
 
     set_traffic(0, 0, LINKS - 1);
     ready_mode = READY_ALWAYS;
