@@ -105,7 +105,7 @@ Symbols arrive unaligned: ``link_symbol`` carries ten consecutive line bits, and
 Alignment
 ~~~~~~~~~
 
-The link is locked once K28.5 has been seen three times at the same offset. A K28.5 at another offset while unlocked restarts the count at one with the new offset. While unlocked, no symbol reaches the framer. The link loses lock when four of the last 16 decoded symbols had a code or disparity error. Loss of lock is counted in ``LOCK_LOSSES``. The third comma sets the running disparity: RD- after the positive form (0x283 as ``link_symbol`` bits), RD+ after the negative form (0x17C).
+The link is locked once K28.5 has been seen three times at the same offset. A K28.5 at another offset while unlocked restarts the count at one with the new offset. While unlocked, no symbol reaches the framer. The link loses lock when four of the last 16 decoded symbols had a code or disparity error. The error history starts empty each time the link locks. Loss of lock is counted in ``LOCK_LOSSES``. The third comma sets the running disparity: RD- after the positive form (0x283 as ``link_symbol`` bits), RD+ after the negative form (0x17C).
 
 Decoding
 ~~~~~~~~
