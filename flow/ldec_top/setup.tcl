@@ -32,3 +32,93 @@ set sync_first_stage {*.stage1_reg}
 
 # placement
 set place_density 0.60
+
+# scan order after placement: every top chain leaves its scan pin at the north-west, runs east and comes
+# back. Each clock's flops are cut into two lanes a chain, by depth below the core's top in the north strip
+# and by x east of the last partition. A chain runs out along its first lane and back along its second in
+# steps of 20 um, and the last lane ends with the flops west of the partitions, down one half of that room
+# and up the other, so that no hop crosses the die.
+proc scan_path_key {inst} {
+  global scan_path
+  if {![info exists scan_path]} { scan_path_lanes }
+  set domain [scan_path_domain $inst]
+  lassign [scan_path_place $inst] part along across
+  set lanes [dict get $scan_path $domain lanes]
+  if {$part eq "west"} {
+    lassign [dict get $scan_path west] middle top
+    if {$along >= $middle} {
+      return [format "%02d %06d %012d" [expr {$lanes - 1}] 100001 $across]
+    }
+    return [format "%02d %06d %012d" [expr {$lanes - 1}] 100002 [expr {$top - $across}]]
+  }
+  set lane 0
+  foreach edge [dict get $scan_path $domain $part] {
+    if {$across > $edge} { incr lane }
+  }
+  set step [expr {$along / 20000}]
+  if {$lane % 2} { set step [expr {100000 - $step}] }
+  if {$step % 2} { set across [expr {-$across}] }
+  return [format "%02d %06d %012d" $lane $step [expr {$across + 100000000}]]
+}
+
+# cells other than flops, such as tie loads, take the first clock's lanes
+proc scan_path_domain {inst} {
+  global scan_chains
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+    set domain [clock_source [$clock getNet]]
+    if {[dict exists $scan_chains $domain]} { return $domain }
+  }
+  return [lindex $scan_chains 0]
+}
+
+proc scan_path_place {inst} {
+  global scan_path
+  lassign [dict get $scan_path bounds] west turn top
+  lassign [$inst getLocation] x y
+  if {$x < $west} { return [list west $x [expr {$top - $y}]] }
+  if {$x < $turn} { return [list strip $x [expr {$top - $y}]] }
+  return [list east [expr {$turn + $top - $y}] [expr {$x - $turn}]]
+}
+
+proc scan_path_lanes {} {
+  global scan_path scan_chains blocks
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set west [$core xMax]
+  set turn 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $blocks} {
+      set west [expr {min($west, [[$inst getBBox] xMin])}]
+      set turn [expr {max($turn, [[$inst getBBox] xMax])}]
+    }
+  }
+  set scan_path [dict create bounds [list $west $turn [$core yMax]]]
+  dict set scan_path west [list [expr {([$core xMin] + $west) / 2}] [expr {[$core yMax] - [$core yMin]}]]
+
+  # lanes of equal count, the last one short by the flops that it collects west of the partitions
+  set across {}
+  foreach flop [scan_flops] {
+    lassign [scan_path_place $flop] part along distance
+    dict lappend across [scan_path_domain $flop] $part $distance
+  }
+  foreach {domain chains} $scan_chains {
+    set lanes [expr {2 * $chains}]
+    dict set scan_path $domain lanes $lanes
+    set parts {west {} strip {} east {}}
+    if {[dict exists $across $domain]} {
+      foreach {part distance} [dict get $across $domain] { dict lappend parts $part $distance }
+    }
+    set total [expr {[llength [join [dict values $parts]]]}]
+    set placed [expr {max(1, $total - [llength [dict get $parts west]])}]
+    foreach part {strip east} {
+      set sorted [lsort -integer [dict get $parts $part]]
+      set edges {}
+      for {set lane 1} {$lane < $lanes} {incr lane} {
+        set share [expr {min(1.0, double($lane) * $total / $lanes / $placed)}]
+        lappend edges [lindex $sorted [expr {min([llength $sorted] - 1, int($share * [llength $sorted]))}]]
+      }
+      dict set scan_path $domain $part $edges
+    }
+  }
+}

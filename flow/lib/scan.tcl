@@ -57,9 +57,10 @@ proc scan_units {flops} {
   return $units
 }
 
-# by name before placement, in a serpentine of 20 um bands after it
+# by name before placement, after it in the level's own order or in a serpentine of 20 um bands
 proc scan_key {inst order} {
   if {$order eq "name"} { return [$inst getName] }
+  if {[llength [info procs ::scan_path_key]]} { return [scan_path_key $inst] }
   lassign [$inst getLocation] x y
   set band [expr {int($y / 20000)}]
   if {$band % 2} { set x [expr {-$x}] }
