@@ -66,3 +66,23 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 568,060
      - r03_bus_pipeline.rst
+   * - Scan lanes
+     - ``ldec_top``
+     - detailed placement
+     - -1.000
+     - -1.00
+     - 
+     - 
+     - 
+     - 566,095
+     - r04_top_closure.rst
+   * - Registered allocation, withdrawn
+     - ``ldec_top``
+     - global placement (DPL-0036)
+     - -10.587
+     - -1,430
+     - 
+     - 
+     - 
+     - 580,846
+     - r04_top_closure.rst
