@@ -137,4 +137,4 @@ Not checked or still open:
 
 - ``scan_en`` is not buffered. ``buffer_ports`` skips an input under case analysis, so 6,522 SCE pins of the top fail the slew limit (1,906 ns at worst), and 7,003 of the partition (105 ns).
 - Synthesis keeps one ``busy_repeat`` and one ``group_busy`` register for all four partitions.
-- The routability estimate of global placement overflows on the macro area. A setting for the top alone needs a change to the shared placement stage, which would rebuild the partition.
+- The routability estimate of global placement overflows on the macro area. A setting for the top alone needs a change to the placement stage that both levels run, which would rebuild the partition.
