@@ -39,6 +39,9 @@ build/%/detail_place.sum: build/%/global_place.odb FORCE
 build/%/clock.sum: build/%/detail_place.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/clock.tcl flow/lib/clock_tree.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.sdc $< $(call block_views,$*)
 
+build/%/global_route.sum: build/%/clock.odb FORCE
+	@scripts/stamp $@ $(library) flow/lib/global_route.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.sdc $< $(call block_views,$*)
+
 build/ldec_group/abstract.sum: build/ldec_group/detail_place.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/abstract.tcl constraints/ldec_group.sdc $<
 
@@ -59,6 +62,9 @@ build/%/detail_place.odb: build/%/detail_place.sum
 build/%/clock.odb: build/%/clock.sum
 	$(call openroad,clock)
 
+build/%/global_route.odb: build/%/global_route.sum
+	$(call openroad,global_route)
+
 # partition views, one corner a session
 build/ldec_group/ldec_group.lef: build/ldec_group/abstract.sum
 	$(foreach corner,$(CORNERS),LEVEL=ldec_group CORNER=$(corner) openroad -exit -no_init flow/lib/abstract.tcl \
@@ -71,6 +77,7 @@ floorplan-%: build/%/floorplan.odb ;
 global_place-%: build/%/global_place.odb ;
 place-%: build/%/detail_place.odb ;
 clock-%: build/%/clock.odb ;
+global_route-%: build/%/global_route.odb ;
 abstract-ldec_group: build/ldec_group/ldec_group.lef ;
 
 check-%: build/%/detail_place.odb

@@ -217,3 +217,44 @@ proc split_sram_ties {limit} {
   }
   puts "ties: $split added where srams share them"
 }
+
+# The channel between the facing srams has no vertical routing over the srams, so its nets enter from the
+# east end. Where a clock cell south or north of an sram drives into the channel, the global router does not
+# find that detour, so the loads in the channel get a buffer of their own at its mouth.
+set channel_buffers 0
+proc buffer_channel_clocks {halo buffer} {
+  set block [ord::get_db_block]
+  set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+    [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]]
+  set lower [[lindex $srams 0] getBBox]
+  set upper [[lindex $srams 1] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x_min [$lower xMin]
+  set x_max [$lower xMax]
+  set y_min [$lower yMax]
+  set y_max [$upper yMin]
+  set changes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set inside {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+      set box [$iterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box xMin] >= $x_min && [$box xMax] <= $x_max && $y >= $y_min && $y <= $y_max} { lappend inside $iterm }
+    }
+    if {$driver eq "" || ![llength $inside]} continue
+    lassign [$driver getLocation] x y
+    if {$x < $x_min || $x > $x_max || ($y >= $y_min && $y <= $y_max)} continue
+    lappend changes $inside
+  }
+  foreach inside $changes {
+    set pins {}
+    foreach iterm $inside { lappend pins [get_pins [pin_name $iterm]] }
+    set name channel_clock_[incr ::channel_buffers]
+    insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {double($x_max) / $dbu + $halo}] [expr {($y_min + $y_max) / 2.0 / $dbu}]]
+  }
+  puts "channel: [llength $changes] clock nets reach the sram channel from outside, $::channel_buffers buffers at its mouth"
+}

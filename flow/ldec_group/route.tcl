@@ -1,0 +1,10 @@
+# antenna diodes
+set antenna_cell sg13g2_antennanp
+set antenna_pin A
+set antenna_margin 10
+
+# fill, no decap
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# hold repair on global-route parasitics
+set hold_margin 0.05

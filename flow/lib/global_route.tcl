@@ -1,0 +1,57 @@
+source flow/lib/init.tcl
+read_db $build/clock.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+}
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use
+routing_layers
+source flow/$level/route.tcl
+
+# The level above sees no antenna area behind these pins in the abstract, so each input gets a diode
+# beside its pin here.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster $antenna_cell]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set cell [odb::dbInst_create $block $diode "[$bterm getName]_diode"]
+  [$cell findITerm $antenna_pin] connect [$bterm getNet]
+  set box [$bterm getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+}
+detailed_placement
+global_connect
+
+global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_stage global_route_initial
+
+# repair on global-route parasitics at both corners, cells legal and their nets rerouted after each step
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage global_route_repaired
+
+# antennas, then fill ahead of the detailed router
+repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $build/reports/global_route_antennas.txt
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage global_route
+write_db $build/global_route.odb
