@@ -86,3 +86,13 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 580,846
      - r04_top_closure.rst
+   * - CI on a clean clone (fae1740)
+     - both
+     - partition placement, mutants, early checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r05_ci_trial.rst
