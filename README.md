@@ -8,17 +8,20 @@ The partition after placement: the two page-buffer SRAMs face each other across 
 
 ## Status
 
-The RTL is complete at full size and passes its testbench. Both levels are synthesised and placed on their floorplans. Clock trees, routing, GDS and the full sign-off are not done yet, so nothing is signed off.
+The RTL is complete at full size and passes its testbench, its mutants and the early sign-off checks in CI. Both levels are synthesised and placed on their floorplans. The partition meets 8.51 ns after placement. The top misses by 1.00 ns after placement, on one path from the block packer to the blocks-in-use count, which is more than the 0.43 ns allowed at this stage. The partition's clock tree and routing are being built. Nothing is signed off: no level has been through the full `signoff run` yet.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | `make bench` (see runs/) |
-| Partition size | about 16,000 cells | 24,713 logic cells at `BYTE_FIFO_DEPTH` = 8 | runs/r01_first_synthesis.rst |
-| Top's own logic | about 12,000 cells | 13,509 logic cells | runs/r01_first_synthesis.rst |
-| Partition setup slack after placement | within 5% of 8.51 ns | +0.10 ns | runs/runs.rst |
-| Top setup slack after placement | within 5% of 8.51 ns | open | runs/runs.rst |
-| Mutants caught | 26 of 30, 14 of 20 in control | open | runs/runs.rst |
-| Flat insertion, skew, hold buffers, IR drop | 5.1 ns, 0.8 ns, 10%, 3% | not measured yet (no clock tree) | |
+| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | runs/r05_ci_trial.rst (fae1740) |
+| Partition size | about 16,000 cells | 24,713 logic cells at `BYTE_FIFO_DEPTH` = 8 | runs/r01_first_synthesis.rst (97449db) |
+| Top's own logic | about 12,000 cells | 15,957 logic cells with the bus pipeline | runs/r03_bus_pipeline.rst (61bae5d) |
+| Partition setup slack after placement | no worse than -0.43 ns | +0.10 ns | runs/r02_trial_placement.rst (97449db) |
+| Top setup slack after placement | no worse than -0.43 ns | -1.00 ns (open) | runs/r04_top_closure.rst (a4f4b4f) |
+| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | runs/r05_ci_trial.rst (fae1740) |
+| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | runs/r05_ci_trial.rst (fae1740) |
+| Busy latency | within 6 cycles | 5 cycles by construction | runs/r03_bus_pipeline.rst |
+| Flat insertion, skew, hold buffers, IR drop | 5.1 ns, 0.8 ns, 10%, 3% | not measured yet | |
+| Coverage | 90% of lines and branches | not measured yet | |
 
 ## Building and testing
 
