@@ -44,10 +44,10 @@ The design has two levels. The partition ``ldec_group`` serves six links and is 
      - Function
    * - Register slice (x4)
      - ``ldec_slice``
-     - Two-entry slice with registered ready at each partition's north edge.
+     - Two-entry slice with registered ready at each partition's north edge, followed by 3, 2, 1 and 0 further slices for groups 0 to 3, which carry the buses east along the north strip in hops of at most about 1.3 mm.
    * - Gatherer (x4)
      - ``ldec_gatherer``
-     - Builds 256-bit rows of its group's open block: header, data, trailers, splits.
+     - Builds 256-bit rows of its group's open block: header, data, trailers, splits. The gatherers, the packer, the host output and busy control sit together at the east end beside the block buffer, on their own reset synchroniser.
    * - Block packer
      - ``ldec_block_packer``
      - One row write a cycle, round robin, block allocation and the queue of closed blocks.
@@ -110,7 +110,7 @@ Sizes
 Busy latency
 ------------
 
-Busy passes through four registers: the top's busy register (set from the occupancy register), the repeater register in the north strip, the partition's ``busy_in`` register and the ``link_busy`` output register. ``link_busy`` therefore follows a crossing of the threshold in four cycles, within the six that the architecture allows.
+Busy passes through five registers: the top's busy register at the east end (set from the blocks-in-use register), two repeater registers along the north strip, the partition's ``busy_in`` register and the ``link_busy`` output register. ``link_busy`` therefore follows a crossing of the threshold in five cycles, within the six that the architecture allows.
 
 Resets
 ------
