@@ -42,7 +42,16 @@ build/%/clock.sum: build/%/detail_place.odb FORCE
 build/%/global_route.sum: build/%/clock.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/global_route.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.sdc $< $(call block_views,$*)
 
-build/ldec_group/abstract.sum: build/ldec_group/detail_place.odb FORCE
+build/%/route.sum: build/%/global_route.odb FORCE
+	@scripts/stamp $@ $(library) flow/lib/route.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.sdc $< $(call block_views,$*)
+
+build/%/gds.sum: build/%/final.odb FORCE
+	@scripts/stamp $@ flow/lib/gds.py build/$*/final.def $(call layout_lefs,$*) $(call layout_gds,$*)
+
+# hand-off views from the routed partition; GROUP_VIEWS=detail_place gives early ones from placement
+GROUP_VIEWS ?= final
+
+build/ldec_group/abstract.sum: build/ldec_group/$(GROUP_VIEWS).odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/abstract.tcl constraints/ldec_group.sdc $<
 
 build/ldec_top/floorplan.sum build/ldec_top/global_place.sum build/ldec_top/detail_place.sum: $(views)
@@ -65,9 +74,19 @@ build/%/clock.odb: build/%/clock.sum
 build/%/global_route.odb: build/%/global_route.sum
 	$(call openroad,global_route)
 
+build/%/final.odb: build/%/route.sum
+	$(call openroad,route)
+
+# gds from the routed def and the kit's cell layouts, by the kit's layer map
+build/%/final.gds: build/%/gds.sum
+	klayout -zz -r flow/lib/gds.py -rd top=$* -rd def_file=build/$*/final.def -rd out=$@ \
+	  -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
+	  -rd lefs="$(call layout_lefs,$*)" -rd gds_files="$(call layout_gds,$*)" > build/$*/gds.log 2>&1 \
+	  || { tail -20 build/$*/gds.log; exit 1; }
+
 # partition views, one corner a session
 build/ldec_group/ldec_group.lef: build/ldec_group/abstract.sum
-	$(foreach corner,$(CORNERS),LEVEL=ldec_group CORNER=$(corner) openroad -exit -no_init flow/lib/abstract.tcl \
+	$(foreach corner,$(CORNERS),LEVEL=ldec_group CORNER=$(corner) VIEWS_FROM=$(GROUP_VIEWS) openroad -exit -no_init flow/lib/abstract.tcl \
 	  > build/ldec_group/abstract_$(corner).log 2>&1 || { tail -20 build/ldec_group/abstract_$(corner).log; exit 1; };)
 
 build/ldec_group/ldec_group_%.lib: build/ldec_group/ldec_group.lef ;
@@ -78,6 +97,8 @@ global_place-%: build/%/global_place.odb ;
 place-%: build/%/detail_place.odb ;
 clock-%: build/%/clock.odb ;
 global_route-%: build/%/global_route.odb ;
+route-%: build/%/final.odb ;
+gds-%: build/%/final.gds ;
 abstract-ldec_group: build/ldec_group/ldec_group.lef ;
 
 check-%: build/%/detail_place.odb
@@ -98,6 +119,9 @@ early: build/ldec_group/detail_place.odb build/ldec_top/synth.v $(views)
 # layout pictures of the placed levels, from the DEF that placement writes
 layout_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(if $(filter ldec_top,$(1)),build/ldec_group/ldec_group.lef)
+
+layout_gds = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(if $(filter ldec_top,$(1)),build/ldec_group/final.gds)
 
 images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
 
@@ -129,7 +153,7 @@ model:
 # the test command of every landing
 ci: test-model fourstate
 	$(MAKE) -j3 mutants-ldec_top mutants-ldec_group flow-ci THREADS=4 SIGNOFF_CORES=5
-	$(MAKE) early check-ldec_group THREADS=8
+	$(MAKE) early check-ldec_group THREADS=8 GROUP_VIEWS=detail_place
 
 clean-%:
 	rm -rf build/$*

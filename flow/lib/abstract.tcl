@@ -1,11 +1,19 @@
 source flow/lib/init.tcl
 set corner $::env(CORNER)
-read_db $build/detail_place.odb
+set views_from $::env(VIEWS_FROM)
+read_db $build/$views_from.odb
 read_libraries $corner
 
 # a view holds one corner, or the fast view gets the slow clock-to-output
 set timing_views 1
-read_constraints
-estimate_parasitics -placement
+if {$views_from eq "final"} {
+  set ::clock_tree_built 1
+  read_constraints
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  read_constraints
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner -cell_name $top $build/${level}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $build/$level.lef

@@ -1,0 +1,33 @@
+source flow/lib/init.tcl
+read_db $build/global_route.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+}
+set ::clock_tree_built 1
+read_constraints
+routing_layers
+source flow/$level/route.tcl
+
+detailed_route -output_drc $build/reports/route_drc.rpt \
+  -verbose 1
+
+# antennas that the routed wires still break get diodes and another pass, with the fill out of their way
+if {[check_antennas]} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+  detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+  filler_placement $fill_cells
+}
+check_antennas -report_file $build/reports/route_antennas.txt
+check_placement -verbose
+global_connect
+
+# written before extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage route
+report_checks -path_delay min -group_path_count 5 -format end > $build/reports/route_hold.txt
