@@ -45,6 +45,9 @@ build/%/global_route.sum: build/%/clock.odb FORCE
 build/%/route.sum: build/%/global_route.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/route.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.sdc $< $(call block_views,$*)
 
+build/%/final.sum: build/%/route.odb FORCE
+	@scripts/stamp $@ $(library) flow/lib/final.tcl flow/lib/clock_tree.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.sdc $< $(call block_views,$*)
+
 build/%/gds.sum: build/%/final.odb FORCE
 	@scripts/stamp $@ flow/lib/gds.py build/$*/final.def $(call layout_lefs,$*) $(call layout_gds,$*)
 
@@ -74,8 +77,11 @@ build/%/clock.odb: build/%/clock.sum
 build/%/global_route.odb: build/%/global_route.sum
 	$(call openroad,global_route)
 
-build/%/final.odb: build/%/route.sum
+build/%/route.odb: build/%/route.sum
 	$(call openroad,route)
+
+build/%/final.odb: build/%/final.sum
+	$(call openroad,final)
 
 # gds from the routed def and the kit's cell layouts, by the kit's layer map
 build/%/final.gds: build/%/gds.sum

@@ -24,8 +24,7 @@ check_placement -verbose
 global_connect
 
 # written before extraction, which drops the router's patches
-write_db $build/final.odb
-write_def $build/final.def
+write_db $build/route.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -1,0 +1,24 @@
+source flow/lib/init.tcl
+source flow/lib/clock_tree.tcl
+read_db $build/route.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+}
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+
+# the placement stage's ties share their names with their nets, which a Verilog reader refuses
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
+}
+
+write_db $build/final.odb
+write_def $build/final.def
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage final
+report_hold final
+clock_figures final {slow fast}
