@@ -8,7 +8,7 @@ The partition after placement: the two page-buffer SRAMs face each other across 
 
 ## Status
 
-The RTL is complete at full size and passes its testbench, its mutants and the early sign-off checks in CI. Both levels are synthesised and placed on their floorplans. The partition meets 8.51 ns after placement. The top misses by 1.00 ns after placement, on one path from the block packer to the blocks-in-use count, which is more than the 0.43 ns allowed at this stage. The partition's clock tree and routing are being built. Nothing is signed off: no level has been through the full `signoff run` yet.
+The RTL is complete at full size and passes its testbench, its mutants and the early sign-off checks in CI. Both levels are synthesised and placed on their floorplans. The partition meets 8.51 ns after placement. The top misses by 1.00 ns after placement, on one path from the block packer to the blocks-in-use count, which is more than the 0.43 ns allowed at this stage. The partition is also clock-tree built, routed and streamed to GDS (setup +0.845 ns on extracted parasitics; hold at the SRAM inputs still misses by 0.30 ns at the slow corner and 0.12 ns at the fast one). Nothing is signed off: no level has been through the full `signoff run` yet.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
