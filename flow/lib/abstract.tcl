@@ -10,7 +10,7 @@ if {$views_from eq "final"} {
   set ::clock_tree_built 1
   read_constraints
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 } else {
   read_constraints
   estimate_parasitics -placement

@@ -9,16 +9,21 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# the placement stage's ties share their names with their nets, which a Verilog reader refuses
+# The placement stage's ties share their names with their nets, which a Verilog reader refuses, and the
+# input diodes carry their port's bus index, which the parasitics no longer match to the netlist.
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
+}
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[string match *_diode [$inst getName]]} { $inst rename "input_diode_[incr diodes]" }
 }
 
 write_db $build/final.odb
 write_def $build/final.def
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 report_stage final
 report_hold final
 clock_figures final {slow fast}
