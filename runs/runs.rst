@@ -96,3 +96,33 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 
      - r05_ci_trial.rst
+   * - Clock tree
+     - ``ldec_group``
+     - clock tree
+     - +0.024
+     - 0
+     - +0.027
+     - 
+     - 
+     - 675,673
+     - r06_group_clock_tree.rst
+   * - Global route
+     - ``ldec_group``
+     - global route
+     - -0.194
+     - -0.19
+     - 
+     - 0
+     - 
+     - 678,571
+     - r07_group_route.rst
+   * - Detailed route, sign-off
+     - ``ldec_group``
+     - GDS
+     - -0.144
+     - -0.14
+     - +0.019
+     - 0
+     - 0
+     - 678,609
+     - r07_group_route.rst
