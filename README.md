@@ -8,7 +8,7 @@ The partition after placement: the two page-buffer SRAMs face each other across 
 
 ## Status
 
-The RTL is complete at full size and passes its testbench, its mutants and the early sign-off checks in CI. Both levels are synthesised and placed on their floorplans. The partition meets 8.51 ns after placement. The top misses by 1.00 ns after placement, on one path from the block packer to the blocks-in-use count, which is more than the 0.43 ns allowed at this stage. The partition is also clock-tree built, routed and streamed to GDS (setup +0.845 ns on extracted parasitics; hold at the SRAM inputs still misses by 0.30 ns at the slow corner and 0.12 ns at the fast one). Nothing is signed off: no level has been through the full `signoff run` yet.
+The RTL is complete at full size and passes its testbench, its mutants and the early sign-off checks in CI. Both levels are synthesised and placed on their floorplans. The partition meets 8.51 ns after placement. The top misses by 1.00 ns after placement, on one path from the block packer to the blocks-in-use count, which is more than the 0.43 ns allowed at this stage. The partition is also clock-tree built, routed and streamed to GDS. Its first full `signoff run` (runs/r07_group_route.rst, commit 897d770) gave SIGNOFF FAIL with DRC, LVS, equivalence, coverage and mutants among the 19 checks passed. It failed on setup (-0.144 ns at one endpoint), an unlisted set of clock-domain crossings, one antenna net, slew and capacitance at a few pins, two constant outputs, and gate simulation from an all-ones start. The partition's clock insertion is 2.40 ns at the slow corner, against at most 2.0 ns. Nothing is signed off, and the top has not been routed.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -20,8 +20,10 @@ The RTL is complete at full size and passes its testbench, its mutants and the e
 | Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | runs/r05_ci_trial.rst (fae1740) |
 | Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | runs/r05_ci_trial.rst (fae1740) |
 | Busy latency | within 6 cycles | 5 cycles by construction | runs/r03_bus_pipeline.rst |
-| Flat insertion, skew, hold buffers, IR drop | 5.1 ns, 0.8 ns, 10%, 3% | not measured yet | |
-| Coverage | 90% of lines and branches | not measured yet | |
+| Partition clock insertion P, slow corner | at most 2.0 ns | 2.40 ns (open) | runs/r07_group_route.rst (897d770) |
+| Partition hold buffers | under 10% of cell area | 0.72% | runs/r07_group_route.rst (897d770) |
+| Partition static IR drop | 1.5% | 0.09% | runs/r07_group_route.rst (93cc2cf) |
+| Flat insertion and skew | 5.1 ns, 0.8 ns | not measured yet | |
 
 ## Building and testing
 
