@@ -72,6 +72,9 @@ set_max_delay 8.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clo
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
+# group_id is tied at the top and never changes while a clock runs, so its ring-side copy has no timing
+set_false_path -from [get_ports {group_id[*]}] -to [get_clocks ring_clk]
+
 # the resets are asynchronous inputs: their assertion is bounded and has no hold relation to either clock
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

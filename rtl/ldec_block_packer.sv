@@ -12,7 +12,7 @@ module ldec_block_packer (
   output logic [255:0]  write_data,
   input  logic          release_valid,
   input  logic [3:0]    release_block,
-  output logic          block_allocated,
+  output logic          block_counted,
   output logic          queue_valid,
   output logic [3:0]    queue_block,
   output logic [4:0]    queue_last_row,
@@ -27,6 +27,7 @@ module ldec_block_packer (
   logic        spare_valid;
   logic        allocated_q;
   logic        open_allowed;
+  logic        block_allocated;
 
   always_comb begin
     free_first = '0;
@@ -49,6 +50,9 @@ module ldec_block_packer (
   end
 
   assign open_allowed = spare_valid && !allocated_q;
+
+  // busy control sits across the die, so it counts the allocation from this register, one cycle late
+  assign block_counted = allocated_q;
 
   // round robin among gatherers that can write
   logic [3:0] opens;

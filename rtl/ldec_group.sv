@@ -187,6 +187,7 @@ module ldec_group #(
 
   ldec_page_buffer u_page_buffer (
     .clk           (clk),
+    .rst_n         (core_rst_n),
     .write_enable  (pb_write_enable),
     .write_address (pb_write_address),
     .write_data    (pb_write_data),

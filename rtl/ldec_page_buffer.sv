@@ -1,5 +1,6 @@
 module ldec_page_buffer (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [63:0] write_data,
@@ -10,6 +11,7 @@ module ldec_page_buffer (
 
   ldec_sram_512x32 u_low (
     .clk           (clk),
+    .rst_n         (rst_n),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[31:0]),
@@ -20,6 +22,7 @@ module ldec_page_buffer (
 
   ldec_sram_512x32 u_high (
     .clk           (clk),
+    .rst_n         (rst_n),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data[63:32]),

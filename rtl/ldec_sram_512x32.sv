@@ -1,5 +1,6 @@
 module ldec_sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        write_enable,
   input  logic [8:0]  write_address,
   input  logic [31:0] write_data,
@@ -46,9 +47,15 @@ module ldec_sram_512x32 (
     .B_BIST_BM   (32'd0)
   );
 
-  // one row written and read on the same edge returns undefined data
+  // one row written and read on the same edge returns undefined data; before the first reset the
+  // controls are random, so the check starts once a reset has been applied
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n)
+    reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (write_enable && read_enable)
+    if (reset_seen && rst_n && write_enable && read_enable)
       assert (write_address != read_address)
         else $error("ldec_sram_512x32: row %0d written and read on one edge", write_address);
   end

@@ -267,7 +267,7 @@ module ldec_top (
     .write_data      (write_data),
     .release_valid   (release_valid),
     .release_block   (release_block),
-    .block_allocated (block_allocated),
+    .block_counted   (block_allocated),
     .queue_valid     (queue_valid),
     .queue_block     (queue_block),
     .queue_last_row  (queue_last_row),
@@ -276,6 +276,7 @@ module ldec_top (
 
   ldec_block_buffer u_block_buffer (
     .clk           (clk),
+    .rst_n         (east_rst_n),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),

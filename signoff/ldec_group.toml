@@ -75,3 +75,36 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronised on its own clock by ldec_reset_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["group_id"]
+to = ["ring_group_number*"]
+reason = "group_id is tied to a constant at the top; the ring node takes its own copy on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.access_ack_reg", "u_ring_node.access_req_reg"]
+reason = "request and acknowledge of the register handshake, each through a two-flop ldec_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage2_reg"]
+reason = "the core reset, as synchronised on clk, is taken through a two-flop ldec_sync on ring_clk for the status bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.response_data*", "u_reg_bridge.response_status*"]
+to = ["u_ring_node.frame*"]
+reason = "response held by the core side until the synchronised acknowledge loads it into the ring frame"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_write*", "u_ring_node.access_data*", "u_ring_node.access_address*"]
+to = ["u_reg_bridge.reg_*"]
+reason = "access held by the ring side until the synchronised request loads it into the core-side registers"
+
+[[allow]]
+what = "constant_output"
+names = ["out_desc[18]", "out_desc[19]", "out_desc[20]", "out_desc[21]", "out_desc[22]", "out_desc[23]"]
+reason = "descriptor bits 23:18 are reserved and read as zero"

@@ -1,3 +1,6 @@
+# a strong buffer beside the clock pin
+set clock_pin_buffer sg13g2_buf_16
+
 # tree builder settings; the kit's fanout limit of 8 binds the leaves as well
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer sg13g2_buf_8
@@ -18,7 +21,7 @@ set clock_trim_step 0.15
 set clock_trim_buffer sg13g2_buf_2
 
 # ties on sram pins
-set sram_tie_fanout 4
+set sram_tie_fanout 1
 
 # hold repair
 set hold_margin 0.05

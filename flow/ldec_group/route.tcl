@@ -1,7 +1,7 @@
 # antenna diodes
 set antenna_cell sg13g2_antennanp
 set antenna_pin A
-set antenna_margin 10
+set antenna_margin 30
 
 # fill, no decap
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -20,6 +20,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 split_clock_fanout $max_fanout $cts_root_buffer
 buffer_channel_clocks $sram_halo $cts_root_buffer
+if {[info exists clock_pin_buffer]} { buffer_clock_pin clk $clock_pin_buffer }
 detailed_placement
 
 # Repair skips nets under case analysis, which left scan_en driving every scan flop from its pin.

@@ -258,3 +258,20 @@ proc buffer_channel_clocks {halo buffer} {
   }
   puts "channel: [llength $changes] clock nets reach the sram channel from outside, $::channel_buffers buffers at its mouth"
 }
+
+# The port drives the tree roots at the centre of the block over a long wire, which cost 0.4 ns behind the
+# specified pin driver. A strong buffer at the pin takes that wire.
+proc buffer_clock_pin {port buffer} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set pins {}
+  foreach iterm [[$bterm getNet] getITerms] { lappend pins [get_pins [pin_name $iterm]] }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+  insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clock_pin_$port -net_name clock_pin_${port}_net \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "clock pin: $port drives [llength $pins] loads through $buffer"
+}

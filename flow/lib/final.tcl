@@ -22,8 +22,7 @@ foreach inst [$block getInsts] {
 write_db $build/final.odb
 write_def $build/final.def
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_corners {slow fast}
 report_stage final
 report_hold final
 clock_figures final {slow fast}

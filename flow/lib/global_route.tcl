@@ -30,14 +30,26 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage global_route_initial
 
-# repair on global-route parasitics at both corners, cells legal and their nets rerouted after each step
+# repair on global-route parasitics at both corners, cells legal and their nets rerouted after each step;
+# scan_en and test_mode leave case analysis for the electrical repair, which skips nets held constant
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# hold delay cells drive the routes they were put on, so their loads are repaired again
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

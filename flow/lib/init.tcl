@@ -31,6 +31,38 @@ proc read_constraints {} {
   global level platform_dir
   read_sdc constraints/$level.sdc
   source $platform_dir/setRC.tcl
+  via_resistance
+}
+
+# The platform's settings give each via a tenth of the resistance in the technology LEF, and they are kept in
+# the database, where extraction reads them. The partition's clock insertion came out 1.2 ns under its
+# sign-off figure that way, so every via gets the LEF's value again.
+proc via_resistance {} {
+  global tech_lef
+  set channel [open $tech_lef]
+  set layer ""
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name; set cut 0 }
+    if {$layer ne "" && [regexp {^\s*TYPE\s+CUT\s*;} $line]} { set cut 1 }
+    if {$layer ne "" && $cut && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer ne "NULL" && $layer ne "Cont"} {
+        $tech_layer setResistance $ohms
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+      }
+      set layer ""
+    }
+  }
+  close $channel
+}
+
+# one extraction read for each corner, since a single read leaves the other corner without wires
+proc extract_corners {corners} {
+  global build platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $build/extracted.spef
+  foreach corner $corners { read_spef -corner $corner $build/extracted.spef }
 }
 
 proc routing_layers {} {

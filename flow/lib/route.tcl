@@ -26,7 +26,6 @@ global_connect
 # written before extraction, which drops the router's patches
 write_db $build/route.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_corners {slow fast}
 report_stage route
 report_checks -path_delay min -group_path_count 5 -format end > $build/reports/route_hold.txt

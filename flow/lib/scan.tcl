@@ -115,20 +115,38 @@ proc scan_stitch {order} {
   puts "scan chains ($order): $lengths"
 }
 
-# the output port leaves its tie cell and takes the chain's last register
+# The output port takes the chain's last register. The cells that drove it from a tie are removed, since a
+# net that keeps the port's name would still drive the port in a written netlist.
 proc scan_drive_output {chain net} {
   set block [ord::get_db_block]
   set output [$block findBTerm "scan_out\[$chain\]"]
   set old [$output getNet]
   if {$old ne "NULL" && $old ne $net} {
     $output disconnect
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    remove_unloaded $old
   }
   $output connect $net
+}
+
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} return
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ne $net} return
+    }
+    lappend drivers $inst
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] { remove_unloaded $input }
 }
