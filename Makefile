@@ -15,7 +15,7 @@ library := flow/lib/paths.tcl flow/lib/init.tcl
 openroad = LEVEL=$* THREADS=$(THREADS) openroad -exit -no_init $(2) flow/lib/$(1).tcl > build/$*/$(1).log 2>&1 \
   || { tail -20 build/$*/$(1).log; exit 1; }
 
-.PHONY: all flow-ci early images test-model bench mutants fourstate model ci FORCE
+.PHONY: all flow-ci early images test-model bench mutants fourstate model ci signoff FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -37,7 +37,8 @@ build/%/detail_place.sum: build/%/global_place.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/detail_place.tcl flow/$*/setup.tcl constraints/$*.sdc $< $(call block_views,$*)
 
 build/%/clock.sum: build/%/detail_place.odb FORCE
-	@scripts/stamp $@ $(library) flow/lib/clock.tcl flow/lib/clock_tree.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.sdc $< $(call block_views,$*)
+	@scripts/stamp $@ $(library) flow/lib/clock.tcl flow/lib/clock_tree.tcl flow/$*/setup.tcl flow/$*/clock.tcl constraints/$*.sdc $< $(call block_views,$*) \
+	  $(if $(filter ldec_top,$*),build/ldec_group/reports/final.clock)
 
 build/%/global_route.sum: build/%/clock.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/global_route.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.sdc $< $(call block_views,$*)
@@ -147,7 +148,8 @@ SIGNOFF_CORES ?= 6
 mutants: mutants-ldec_top mutants-ldec_group
 
 mutants-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/$*.mutants
+	signoff run signoff/$*.toml --only lock,design,bench,$(if $(filter ldec_top,$*),coverage,)mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/$*.mutants
 
 fourstate:
 	scripts/fourstate.sh
@@ -160,6 +162,17 @@ model:
 ci: test-model fourstate
 	$(MAKE) -j3 mutants-ldec_top mutants-ldec_group flow-ci THREADS=4 SIGNOFF_CORES=5
 	$(MAKE) early check-ldec_group THREADS=8 GROUP_VIEWS=detail_place
+
+# both levels from their routed databases in full, then the project's own measurements
+signoff: build/ldec_group/final.gds build/ldec_top/final.gds
+	status=0; \
+	signoff run signoff/ldec_group.toml -j $(SIGNOFF_CORES) --out build/signoff/ldec_group || status=1; \
+	signoff run signoff/ldec_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ldec_top || status=1; \
+	$(MAKE) fourstate scan-flush measure || status=1; \
+	exit $$status
+
+-include scripts/measure.mk
+-include scripts/scan.mk
 
 clean-%:
 	rm -rf build/$*

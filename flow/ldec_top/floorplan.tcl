@@ -81,6 +81,23 @@ foreach memory $srams {
 }
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Global placement takes a halo for free room unless a blockage covers it, and the cells that it put
+# there failed detailed placement (DPL-0036).
+set halo [expr {round($sram_halo * $dbu)}]
+foreach inst [concat $partitions $srams] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# The channels between partitions carry their buses north and hold no cells. Logic placed there sat up to
+# 3 mm from the rest of its unit.
+set core_box [$block getCoreArea]
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  odb::dbBlockage_create $block [[$west getBBox] xMax] [$core_box yMin] [[$east getBBox] xMin] \
+    [expr {[[$west getBBox] yMax] + $halo}]
+}
+
 # pins: clock and test at the north-west, links under their partitions, host east, ring west
 place_pin_row {clk rst_n} north 40 70 Metal4
 place_pin_row [concat scan_en test_mode [bus scan_in 25] [bus scan_out 25]] north 90 [expr {$die_width / 2}] Metal4

@@ -30,8 +30,13 @@ set max_routing_layer Metal5
 set scan_chains {clk 4 ring_clk 1}
 set sync_first_stage {*.stage1_reg}
 
-# placement
+# placement; the partitions and srams cover most of the die, so the routability estimate reads most
+# tiles as overflowed and its inflation moved the east logic from run to run
 set place_density 0.60
+set place_routability 0
+
+# a few cells are left in the 20 um gaps between bank columns, beyond the legaliser's default reach
+set place_displacement {600 600}
 
 # scan order after placement: every top chain leaves its scan pin at the north-west, runs east and comes
 # back. Each clock's flops are cut into two lanes a chain, by depth below the core's top in the north strip

@@ -14,13 +14,18 @@ source flow/$level/clock.tcl
 
 # The builder's dummy loads name a cell that it then cannot place (CTS-0118), and its non-default
 # rules on 800 clock nets kept the global router in rounds of congestion iterations for 45 minutes.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load -apply_ndr none
-split_clock_fanout $max_fanout $cts_root_buffer
-buffer_channel_clocks $sram_halo $cts_root_buffer
-if {[info exists clock_pin_buffer]} { buffer_clock_pin clk $clock_pin_buffer }
+# A level with a tree of its own (the top's trunk) defines build_clock_tree.
+if {[llength [info procs build_clock_tree]]} {
+  build_clock_tree
+} else {
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+  split_clock_fanout $max_fanout $cts_root_buffer
+  buffer_channel_clocks $sram_halo $cts_root_buffer
+  buffer_clock_pin clk $clock_pin_buffer
+}
 detailed_placement
 
 # Repair skips nets under case analysis, which left scan_en driving every scan flop from its pin.

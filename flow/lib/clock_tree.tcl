@@ -1,8 +1,13 @@
 # arrival in ns of every sink of clk (flops and sram clock pins) at one corner, by database pin
+# arrival in ns of every sink of clk (flops and sram clock pins) at one corner, by database pin; the
+# clock pins of hardened partitions are left out, since their flops lie behind the partition's own tree
 proc sink_arrivals {corner} {
+  global blocks
   set arrivals {}
   dict for {pin times} [dict get [::clock_arrival::latencies] clk] {
-    dict set arrivals [sta::sta_to_db_pin $pin] [expr {[dict get $times $corner] * 1e9}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] in $blocks} continue
+    dict set arrivals $iterm [expr {[dict get $times $corner] * 1e9}]
   }
   return $arrivals
 }

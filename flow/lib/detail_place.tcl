@@ -4,12 +4,13 @@ read_constraints
 set_dont_use $dont_use
 routing_layers
 
-detailed_placement
+set displacement [expr {[info exists place_displacement] ? [list -max_displacement $place_displacement] : {}}]
+detailed_placement {*}$displacement
 
 # setup repair on placement parasitics, then legal again
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-detailed_placement
+detailed_placement {*}$displacement
 optimize_mirroring
 check_placement -verbose
 

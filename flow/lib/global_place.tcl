@@ -6,8 +6,12 @@ read_constraints
 set_dont_use $dont_use
 routing_layers
 
-# timing- and routability-driven global placement
-global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+# timing-driven global placement, routability-driven where the level asks for it
+if {![info exists place_routability] || $place_routability} {
+  global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+} else {
+  global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+}
 
 # chains restitched and ties regrouped in placement order
 scan_stitch placement

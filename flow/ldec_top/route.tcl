@@ -1,0 +1,15 @@
+# the stage reads the kit's libraries at each corner; the partition's views are added here
+foreach corner {slow fast} {
+  foreach view $blocks { read_liberty -corner $corner build/$view/${view}_$corner.lib }
+}
+
+# antenna diodes
+set antenna_cell sg13g2_antennanp
+set antenna_pin A
+set antenna_margin 30
+
+# fill, no decap
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# hold repair on global-route parasitics
+set hold_margin 0.05
