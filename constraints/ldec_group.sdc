@@ -37,12 +37,17 @@ set_output_delay {*}$core -max [expr {$shift ? 25.0 : 4.2}] [get_ports {link_bus
 set_output_delay {*}$core -min 0.0 [get_ports {link_busy[*]}]
 
 # egress port and busy, north edge: top registers beyond a short route
-set north_inputs [get_ports {out_ready busy_in group_id[*]}]
+set north_inputs [get_ports {out_ready busy_in}]
 set north_outputs [get_ports {out_valid out_last out_data[*] out_desc[*]}]
 set_input_delay {*}$core -max [expr {$shift ? 25.0 : 4.0}] $north_inputs
 set_input_delay {*}$core -min 0.0 $north_inputs
 set_output_delay {*}$core -max [expr {$shift ? 25.0 : 4.0}] $north_outputs
 set_output_delay {*}$core -min 0.0 $north_outputs
+
+# group_id is tied at the top and holds its value through scan shift, where it takes no budget; the
+# ring-side copy of it is then bounded by the crossing limit below
+set_input_delay {*}$core -max [expr {$shift ? 0.0 : 4.0}] [get_ports {group_id[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {group_id[*]}]
 
 # register ring, west in and east out, half the ring period
 set_input_delay {*}$ring -max [expr {$shift ? 25.0 : 12.5}] [get_ports {ring_in_data[*] ring_in_frame}]
@@ -71,9 +76,6 @@ set_max_delay 8.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks r
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-
-# group_id is tied at the top and never changes while a clock runs, so its ring-side copy has no timing
-set_false_path -from [get_ports {group_id[*]}] -to [get_clocks ring_clk]
 
 # the resets are asynchronous inputs: their assertion is bounded and has no hold relation to either clock
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]

@@ -112,6 +112,8 @@ Busy latency
 
 Busy passes through five registers: the top's busy register at the east end (set from the blocks-in-use register), two repeater registers along the north strip, the partition's ``busy_in`` register and the ``link_busy`` output register. ``link_busy`` therefore follows a crossing of the threshold in five cycles, within the six that the architecture allows.
 
+The blocks-in-use register counts an allocation one cycle after the packer makes it, from the packer's own allocation register. Busy control and the packer can be placed far apart, and the path from the packer's round robin straight into the count missed the clock by 1.0 ns at placement. A release is counted in the cycle after it, as before, so the count never runs below the blocks actually held.
+
 Resets
 ------
 

@@ -83,7 +83,7 @@ proc clock_means {corner} {
 proc build_clock_tree {} {
   global blocks trunk_buffer trunk_step trunk_height delay_buffer
   global cts_root_buffer cts_buffers cts_cluster_size cts_cluster_diameter cts_buffer_distance
-  global cts_macro_cluster_size cts_macro_cluster_diameter max_fanout
+  global cts_macro_cluster_size cts_macro_cluster_diameter max_fanout place_displacement
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm clk] getNet]
@@ -154,7 +154,7 @@ proc build_clock_tree {} {
     -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load -apply_ndr none
   split_clock_fanout $max_fanout $cts_root_buffer
-  detailed_placement
+  detailed_placement -max_displacement $place_displacement
   estimate_parasitics -placement
   clock_figures clock_built {slow}
 
@@ -176,11 +176,13 @@ proc build_clock_tree {} {
   }
   puts "clock: $delays delay buffers"
   block_diodes
+  detailed_placement -max_displacement $place_displacement
 }
 
 # The partition's abstract carries no antenna area, so a net across its edge can break the ratio while the
-# router's check passes. Each input pin of a partition gets a diode just outside the halo, and so does each
-# gate that a partition output drives.
+# router's check passes. Each input pin on a partition's north edge gets a diode just outside the halo, and
+# so does each gate that a partition output drives. The link pins on the south edge have the port diodes,
+# and the ring pins face the channels, which hold no cells.
 proc block_diodes {} {
   global blocks sram_halo
   set block [ord::get_db_block]
@@ -201,16 +203,12 @@ proc block_diodes {} {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         set distances [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
           [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
-        switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
-          0 { set x [expr {[$outline xMin] - $offset}] }
-          1 { set x [expr {[$outline xMax] + $offset}] }
-          2 { set y [expr {[$outline yMin] - $offset}] }
-          3 { set y [expr {[$outline yMax] + $offset}] }
+        if {[lsearch $distances [tcl::mathfunc::min {*}$distances]] == 3} {
+          lappend targets [list $x [expr {[$outline yMax] + $offset}]]
         }
-        lappend targets [list $x $y]
       } else {
         foreach load [$net getITerms] {
-          if {[$load isInputSignal] && [$load getInst] ne $inst} { lappend targets [[$load getInst] getLocation] }
+          if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { lappend targets [[$load getInst] getLocation] }
         }
       }
       foreach target $targets {

@@ -90,6 +90,25 @@ foreach inst [concat $partitions $srams] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
+# The link pins lie under the partitions, whose own buffers stand beside their pins 19 um away, so the
+# nets from those ports reach the partitions unbuffered. A buffer at the top's pin has no row within reach.
+set direct 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  set to_partitions 1
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] getName] ni $blocks} { set to_partitions 0 }
+  }
+  if {$to_partitions && [regexp {^link_} [$bterm getName]]} {
+    $net setDoNotTouch 1
+    incr direct
+  }
+}
+puts "floorplan: $direct link ports joined straight to the partitions"
+
 # The channels between partitions carry their buses north and hold no cells. Logic placed there sat up to
 # 3 mm from the rest of its unit.
 set core_box [$block getCoreArea]

@@ -190,37 +190,48 @@ proc report_hold {stage} {
   tee -file $build/reports/$stage.txt -append -quiet {report_checks -path_delay min -group_path_count 5 -format end}
 }
 
-# Ties shared among eight sram bit-mask pins exceed the pins' 0.38 ns slew limit, so those nets are split
-# into groups of at most limit loads, each with a tie of its own beside it.
+# An sram pin tied through a long wire breaks the pin's slew limit (1.3 ns against 0.38 on a bit-mask pin),
+# and ties shared in placement order can sit on the far side of the sram. Every tied sram pin gets a tie of
+# its own beside the pin, and a tie left without loads is removed.
 proc split_sram_ties {limit} {
   set block [ord::get_db_block]
-  set split 0
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {30 * $dbu}]
+  set moved 0
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_tie* [$master getName]]} continue
-    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    set loads [lmap iterm [$net getITerms] { if {$iterm ne $output} { set iterm } else continue }]
-    if {[llength $loads] <= $limit} continue
-    if {![llength [lmap iterm $loads { if {[[[$iterm getInst] getMaster] isBlock]} { set iterm } else continue }]]} continue
-    set loads [lmap pair [lsort -integer -index 0 [lmap iterm $loads { list [[$iterm getBBox] xMin] $iterm }]] { lindex $pair 1 }]
-    for {set first $limit} {$first < [llength $loads]} {incr first $limit} {
-      set group [lrange $loads $first [expr {$first + $limit - 1}]]
-      set name "[$inst getName]_[incr split]"
-      set tie [odb::dbInst_create $block $master $name]
-      set tie_net [odb::dbNet_create $block $name]
-      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-      foreach iterm $group {
-        $iterm disconnect
-        $iterm connect $tie_net
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+      set tie ""
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tie $other }
+        } else {
+          incr loads
+        }
       }
-      set box [[lindex $group 0] getBBox]
-      $tie setLocation [$box xMin] [$box yMin]
-      $tie setPlacementStatus PLACED
+      if {$tie eq ""} continue
+      set box [$iterm getBBox]
+      lassign [[$tie getInst] getLocation] x y
+      if {$loads <= $limit && abs($x - [$box xMin]) + abs($y - [$box yMin]) <= $reach} continue
+      set master [[$tie getInst] getMaster]
+      set name "[[$tie getInst] getName]_[incr moved]"
+      set cell [odb::dbInst_create $block $master $name]
+      set cell_net [odb::dbNet_create $block $name]
+      [$cell findITerm [[$tie getMTerm] getName]] connect $cell_net
+      $iterm disconnect
+      $iterm connect $cell_net
+      $cell setLocation [$box xMin] [$box yMin]
+      $cell setPlacementStatus PLACED
+      if {$loads == 1} {
+        odb::dbInst_destroy [$tie getInst]
+        odb::dbNet_destroy $net
+      }
     }
   }
-  puts "ties: $split added where srams share them"
+  puts "ties: $moved sram pins given a tie of their own"
 }
 
 # The channel between the facing srams has no vertical routing over the srams, so its nets enter from the
