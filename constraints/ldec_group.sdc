@@ -44,10 +44,9 @@ set_input_delay {*}$core -min 0.0 $north_inputs
 set_output_delay {*}$core -max [expr {$shift ? 25.0 : 4.0}] $north_outputs
 set_output_delay {*}$core -min 0.0 $north_outputs
 
-# group_id is tied at the top and holds its value through scan shift, where it takes no budget; the
-# ring-side copy of it is then bounded by the crossing limit below
-set_input_delay {*}$core -max [expr {$shift ? 0.0 : 4.0}] [get_ports {group_id[*]}]
-set_input_delay {*}$core -min 0.0 [get_ports {group_id[*]}]
+# group_id is taken on ring_clk
+set_input_delay {*}$ring -max [expr {$shift ? 25.0 : 4.0}] [get_ports {group_id[*]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {group_id[*]}]
 
 # register ring, west in and east out, half the ring period
 set_input_delay {*}$ring -max [expr {$shift ? 25.0 : 12.5}] [get_ports {ring_in_data[*] ring_in_frame}]

@@ -104,22 +104,24 @@ module ldec_group #(
 
   assign core_in_reset = !core_rst_n;
 
+  // group_id is taken on ring_clk only, and the core side copies the ring side's register, so that the
+  // strap reaches one clock domain from the pin
+  always_ff @(posedge ring_clk or negedge ring_sync_rst_n) begin
+    if (!ring_sync_rst_n)
+      ring_group_number <= '0;
+    else
+      ring_group_number <= group_id;
+  end
+
   // static and busy inputs
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       group_number <= '0;
       busy_top <= 1'b0;
     end else begin
-      group_number <= group_id;
+      group_number <= ring_group_number;
       busy_top <= busy_in;
     end
-  end
-
-  always_ff @(posedge ring_clk or negedge ring_sync_rst_n) begin
-    if (!ring_sync_rst_n)
-      ring_group_number <= '0;
-    else
-      ring_group_number <= group_id;
   end
 
   assign node_id = {1'b0, ring_group_number} + 3'd1;

@@ -78,9 +78,9 @@ reason = "asynchronous resets, each synchronised on its own clock by ldec_reset_
 
 [[crossing]]
 scheme = "static"
-from = ["group_id"]
-to = ["ring_group_number*"]
-reason = "group_id is tied to a constant at the top; the ring node takes its own copy on ring_clk"
+from = ["ring_group_number*"]
+to = ["group_number*"]
+reason = "group_id is tied to a constant at the top; the core side copies the ring side's register of it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -6,7 +6,7 @@ set antenna_margin 30
 # fill, no decap
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# repair on global-route parasitics; extraction gave up to 16% more capacitance than the estimate, and
-# the fast corner 35 ps less hold slack at the sram address pins
-set repair_margin 20
+# repair on global-route parasitics; extraction gave up to 85% more capacitance than the estimate on a
+# few nets into the sram channel, and the fast corner 35 ps less hold slack at the sram address pins
+set repair_margin 40
 set hold_margin 0.10

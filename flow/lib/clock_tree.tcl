@@ -263,6 +263,16 @@ proc buffer_channel_clocks {halo buffer} {
     if {$driver eq "" || ![llength $inside]} continue
     lassign [$driver getLocation] x y
     if {$x < $x_min || $x > $x_max || ($y >= $y_min && $y <= $y_max)} continue
+
+    # loads nearer the mouth than the driver hang on the mouth buffer too, or the leaf net runs to the
+    # mouth and still drives them (211 ps of slew against 150)
+    set mouth_x [expr {$x_max + $halo * $dbu}]
+    set mouth_y [expr {($y_min + $y_max) / 2}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || $iterm in $inside} continue
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      if {abs($load_x - $mouth_x) + abs($load_y - $mouth_y) < abs($load_x - $x) + abs($load_y - $y)} { lappend inside $iterm }
+    }
     lappend changes $inside
   }
   foreach inside $changes {
