@@ -159,7 +159,7 @@ model:
 	$(MAKE) -f model/model.mk model
 
 # the test command of every landing
-ci: test-model fourstate
+ci: test-model fourstate measure-busy
 	$(MAKE) -j3 mutants-ldec_top mutants-ldec_group flow-ci THREADS=4 SIGNOFF_CORES=5
 	$(MAKE) early check-ldec_group THREADS=8 GROUP_VIEWS=detail_place
 

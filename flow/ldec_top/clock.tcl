@@ -4,7 +4,7 @@ foreach corner {slow fast} {
 }
 
 # tree builder settings for the top's own sinks; the kit's fanout limit of 8 binds the leaves as well
-set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 50
@@ -18,6 +18,13 @@ set trunk_buffer sg13g2_buf_16
 set trunk_step 600.0
 set trunk_height 20.0
 
+# the top's own sinks in regions along the die, each with its own root and delay
+set clock_regions 12
+set delay_step 0.09
+
+# registers behind one clock gate, at most
+set gate_fanout 64
+
 # the top's own sinks are delayed to the partition pins' arrival plus the partition's insertion
 set partition_clock build/ldec_group/reports/final.clock
 set delay_buffer sg13g2_buf_2
@@ -28,8 +35,10 @@ set sram_tie_fanout 1
 # hold repair
 set hold_margin 0.05
 
-# spread of the top's own sinks closed from below
-set clock_spread 0.12
+# Spread of the top's own sinks closed from below. The gatherers' row registers and the host output's
+# entries each span about 1 mm behind one clock gate, and their latest sinks stand 0.6 ns after the rest of
+# their region; closing further would lift the whole top above the insertion limit.
+set clock_spread 0.60
 set clock_trim_step 0.10
 set clock_trim_buffer sg13g2_buf_2
 
@@ -54,15 +63,11 @@ proc partition_insertion {corner} {
   return $value
 }
 
-# mean arrival of clk at the partition clock pins and at the top's own sinks; the partition pins are no
-# register clock pins, so their arrival is read at the pin itself
-proc clock_means {corner} {
+# mean arrival of clk at the partition clock pins; they are no register clock pins, so their arrival is
+# read at the pin itself
+proc partition_arrival {corner} {
   global blocks
-  set own {}
-  dict for {pin times} [dict get [::clock_arrival::latencies] clk] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] getName] ni $blocks} { lappend own [expr {[dict get $times $corner] * 1e9}] }
-  }
+  sta::worst_slack_cmd max
   set partitions {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ni $blocks} continue
@@ -71,9 +76,47 @@ proc clock_means {corner} {
     if {![dict exists $times clk $corner]} { error "clock: no arrival at [$inst getName]/clk" }
     lappend partitions [expr {[dict get $times clk $corner] * 1e9}]
   }
-  if {[llength $partitions] != 4 || ![llength $own]} { error "clock: arrivals at [llength $partitions] partition pins" }
+  if {[llength $partitions] != 4} { error "clock: arrivals at [llength $partitions] partition pins" }
   return [list [expr {[tcl::mathop::+ {*}$partitions] / 4.0}] [tcl::mathfunc::min {*}$partitions] \
-    [tcl::mathfunc::max {*}$partitions] [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]]
+    [tcl::mathfunc::max {*}$partitions]]
+}
+
+# mean and latest arrival of clk at the top's own sinks, by the region root above each
+proc region_arrivals {corner} {
+  global blocks
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] in $blocks} continue
+    set region ""
+    foreach cell [clock_drivers $iterm] {
+      if {[regexp {^clock_region_(\d+_\d+)$} [$cell getName] -> region]} break
+    }
+    if {$region eq ""} { error "clock: [pin_name $iterm] hangs below no region root" }
+    dict lappend times $region [expr {[dict get $corners $corner] * 1e9}]
+  }
+  return [dict map {region values} $times {
+    list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]
+  }]
+}
+
+# delay cells ahead of each root that is later than it should be by most of a cell's delay
+set clock_delays 0
+proc delay_roots {gaps} {
+  global delay_buffer delay_step
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inserted 0
+  foreach {cell gap} $gaps {
+    lassign [$cell getLocation] x y
+    set cells [expr {$gap > 2 * $delay_step ? int(0.8 * $gap / $delay_step) : int($gap / $delay_step + 0.25)}]
+    for {set count 0} {$count < $cells} {incr count} {
+      set name clock_delay_[incr ::clock_delays]
+      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$cell getName]/A] -buffer_name $name \
+        -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4.0}]]
+      incr inserted
+    }
+  }
+  return $inserted
 }
 
 # The clk pin at the north-west feeds a placed trunk along the north strip to a tap above the middle of
@@ -83,10 +126,58 @@ proc clock_means {corner} {
 proc build_clock_tree {} {
   global blocks trunk_buffer trunk_step trunk_height delay_buffer
   global cts_root_buffer cts_buffers cts_cluster_size cts_cluster_diameter cts_buffer_distance
-  global cts_macro_cluster_size cts_macro_cluster_diameter max_fanout place_displacement
+  global cts_macro_cluster_size cts_macro_cluster_diameter max_fanout place_displacement clock_regions delay_step
+  global clock_spread clock_trim_step clock_trim_buffer gate_fanout
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm clk] getNet]
+
+  # A clock gate whose registers spread over the strip or the bank is cloned, one gate for each group of
+  # at most gate_fanout registers in 100 um columns, and each gate stands amid its group. The gatherers'
+  # row registers and the host output's entries each spanned about 1 mm behind one gate, 0.6 ns after
+  # the rest of their region.
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set column [expr {int($x / (100.0 * $dbu))}]
+      lappend loads [list $column [expr {$column % 2 ? -$y : $y}] $iterm]
+    }
+    set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+    set groups [expr {int(ceil([llength $loads] / double($gate_fanout)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $gate_fanout}] [expr {($group + 1) * $gate_fanout - 1}]]
+      if {$group == 0} {
+        set gate $inst
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone_$group"]
+        foreach pin {CLK GATE SCE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block "[$inst getName]_clone_${group}_gclk"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach member $members {
+          set iterm [lindex $member 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr clones
+      }
+      set x 0.0
+      set y 0.0
+      foreach member $members {
+        lassign [[[lindex $member 2] getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      $gate setLocation [expr {round($x / [llength $members])}] [expr {round($y / [llength $members])}]
+      $gate setPlacementStatus PLACED
+    }
+  }
+  puts "clock: $clones clock gates cloned"
+  detailed_placement -max_displacement $place_displacement
 
   set partition_pins {}
   set own_pins {}
@@ -139,13 +230,56 @@ proc build_clock_tree {} {
     foreach iterm $pins { $iterm connect [[$cell findITerm X] getNet] }
   }
 
-  set own_net [[$root findITerm X] getNet]
-  foreach iterm $own_pins { $iterm connect $own_net }
-  puts [format "clock: trunk of %d buffers to the tap at x %.1f um, partition pins at %s um" $index $tap_x \
-    [join [lmap value $pin_x { format %.1f $value }] ", "]]
+  # The own sinks by region: twelve columns along the die, and in each the north strip, the upper and the
+  # lower half of the partition row apart, so that a region of the bank is one channel half. Each region
+  # root stands amid its sinks, fed from the own root along the strip and then south. The feeders of the
+  # regions near the tap are short, and delay cells make up the difference.
+  set core [$block getCoreArea]
+  set width [expr {double([$core dx]) / $clock_regions}]
+  set middle [expr {([$core yMin] + $pin_y * $dbu) / 2}]
+  set regions {}
+  foreach iterm $own_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    set column [expr {min($clock_regions - 1, int(($x - [$core xMin]) / $width))}]
+    set row [expr {$y >= $pin_y * $dbu ? 0 : ($y >= $middle ? 1 : 2)}]
+    dict lappend regions ${column}_$row $iterm
+  }
+  set region_roots {}
+  dict for {region pins} $regions {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $pins {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $pins] / $dbu}]
+    set centre_y [expr {$sum_y / [llength $pins] / $dbu}]
+    set driver_net [[$root findITerm X] getNet]
+    set x [expr {$tap_x + 8.0}]
+    set y $strip_y
+    set step 0
+    while {abs($centre_x - $x) > $trunk_step || abs($centre_y - $y) > $trunk_step} {
+      if {abs($centre_x - $x) > $trunk_step} {
+        set x [expr {$x + ($centre_x > $x ? $trunk_step : -$trunk_step)}]
+      } else {
+        set y [expr {$y + ($centre_y > $y ? $trunk_step : -$trunk_step)}]
+      }
+      set cell [clock_cell clock_feed_${region}_[incr step] $trunk_buffer $x $y]
+      [$cell findITerm A] connect $driver_net
+      set driver_net [[$cell findITerm X] getNet]
+    }
+    set cell [clock_cell clock_region_$region $trunk_buffer $centre_x $centre_y]
+    [$cell findITerm A] connect $driver_net
+    foreach iterm $pins { $iterm connect [[$cell findITerm X] getNet] }
+    dict set region_roots $region $cell
+  }
+  puts [format "clock: trunk of %d buffers to the tap at x %.1f um, partition pins at %s um, %d regions" $index \
+    $tap_x [join [lmap value $pin_x { format %.1f $value }] ", "] [dict size $region_roots]]
 
-  # the builder makes the trees below the own root, the clock gates and ring_clk
-  set nets [list [$own_net getName] [[[$block findBTerm ring_clk] getNet] getName]]
+  # the builder makes the trees below the region roots, the clock gates and ring_clk
+  set nets [list [[[$block findBTerm ring_clk] getNet] getName]]
+  dict for {region cell} $region_roots { lappend nets [[[$cell findITerm X] getNet] getName] }
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { lappend nets [[[$inst findITerm GCLK] getNet] getName] }
   }
@@ -158,23 +292,61 @@ proc build_clock_tree {} {
   estimate_parasitics -placement
   clock_figures clock_built {slow}
 
-  # own sinks balanced to the partition pins' arrival plus the partition's insertion
+  # The regions' latest sinks are balanced to the latest of all, early sinks are then delayed towards it,
+  # and the partition pins last, to the mean of the top's own sinks less the partition's insertion. Delay
+  # cells go ahead of the earlier roots.
   set insertion [partition_insertion slow]
-  set delays 0
+  estimate_parasitics -placement
+  set arrivals [region_arrivals slow]
+  puts "clock: regions as built, mean and latest [join [lmap {region times} $arrivals { format %s:%.3f/%.3f $region {*}$times }] " "]"
+  set target [tcl::mathfunc::max {*}[lmap {region times} $arrivals { lindex $times 1 }]]
+  while {1} {
+    set lagging {}
+    dict for {region times} $arrivals { lappend lagging [dict get $region_roots $region] [expr {$target - [lindex $times 1]}] }
+    if {![delay_roots $lagging]} break
+    detailed_placement -max_displacement $place_displacement
+    estimate_parasitics -placement
+    set arrivals [region_arrivals slow]
+  }
+  puts "clock: regions, mean and latest [join [lmap {region times} $arrivals { format %s:%.3f/%.3f $region {*}$times }] " "]"
+  while {[trim_early_sinks slow $clock_spread $clock_trim_step $clock_trim_buffer]} {
+    estimate_parasitics -placement
+  }
+  detailed_placement -max_displacement $place_displacement
+
+  # an sram clock pin may lead the flip-flops' mean by 0.15 ns at most, for the hold of its inputs
+  for {set round 0} {$round < 20} {incr round} {
+    estimate_parasitics -placement
+    set flops {}
+    set early {}
+    dict for {iterm time} [sink_arrivals slow] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { lappend early $iterm $time } else { lappend flops $time }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    set late 0
+    foreach {iterm time} $early {
+      if {$time >= $mean - 0.15} continue
+      lassign [[$iterm getInst] getLocation] x y
+      set box [$iterm getBBox]
+      set name clock_sram_[incr ::clock_delays]
+      insert_buffer -buffer_cell $clock_trim_buffer -load_pins [get_pins [pin_name $iterm]] -buffer_name $name \
+        -net_name ${name}_net -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+      incr late
+    }
+    if {!$late} break
+    detailed_placement -max_displacement $place_displacement
+  }
   while {1} {
     estimate_parasitics -placement
-    lassign [clock_means slow] partition earliest latest own
-    set target [expr {$partition + $insertion}]
-    puts [format "clock: partition pins %.3f ns (%.3f to %.3f), own sinks %.3f ns, target %.3f ns" \
-      $partition $earliest $latest $own $target]
-    if {abs($own - $target) <= 0.06 || $delays >= 60} break
-    set later [expr {$own < $target ? $root : $partition_root}]
-    lassign [$later getLocation] x y
-    set name clock_delay_[incr delays]
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$later getName]/A] -buffer_name $name \
-      -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4.0}]]
+    set arrivals [region_arrivals slow]
+    set own [expr {[tcl::mathop::+ {*}[lmap {region times} $arrivals { lindex $times 0 }]] / [dict size $arrivals]}]
+    lassign [partition_arrival slow] partition earliest latest
+    puts [format "clock: partition pins %.3f ns (%.3f to %.3f), with the partition's insertion %.3f, own sinks %.3f ns" \
+      $partition $earliest $latest [expr {$partition + $insertion}] $own]
+    if {![delay_roots [list $partition_root [expr {$own - $partition - $insertion}]]]} break
+    detailed_placement -max_displacement $place_displacement
   }
-  puts "clock: $delays delay buffers"
+  puts "clock: $::clock_delays delay cells"
   block_diodes
   detailed_placement -max_displacement $place_displacement
 }

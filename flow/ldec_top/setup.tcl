@@ -35,8 +35,9 @@ set sync_first_stage {*.stage1_reg}
 set place_density 0.60
 set place_routability 0
 
-# a few cells are left in the 20 um gaps between bank columns, beyond the legaliser's default reach
-set place_displacement {600 600}
+# Global placement leaves a few cells on the macros, up to 1 mm from a free row: in the 20 um gaps between
+# bank columns, and ties inside a partition.
+set place_displacement {2000 1000}
 
 # scan order after placement: every top chain leaves its scan pin at the north-west, runs east and comes
 # back. Each clock's flops are cut into two lanes a chain, by depth below the core's top in the north strip
