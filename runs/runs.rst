@@ -126,3 +126,33 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 678,609
      - r07_group_route.rst
+   * - Second pass (0bb2757), sign-off
+     - ``ldec_group``
+     - GDS, sign-off
+     - +0.146
+     - 0
+     - -0.035 (fast)
+     - 0
+     - 0
+     - 681,420
+     - r10_group_second_pass.rst
+   * - Top placement, blockages, direct link ports
+     - ``ldec_top``
+     - detailed placement
+     - +0.571
+     - 0
+     - 
+     - 
+     - 
+     - 549,266
+     - r11_top_placement_clock.rst
+   * - Top clock tree, trial
+     - ``ldec_top``
+     - clock tree
+     - -0.059
+     - -0.06
+     - 
+     - 
+     - 
+     - 710,757
+     - r11_top_placement_clock.rst

@@ -3,7 +3,7 @@ design = "designs/ldec_group.json"
 
 [files]
 synth = "build/ldec_group/synth.v"
-odb = "build/ldec_group/final.odb"
+odb = "build/ldec_group/eco.odb"
 gds = "build/ldec_group/final.gds"
 
 [[mode]]
@@ -12,7 +12,7 @@ sdc = ["constraints/ldec_group.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ldec_group.sdc"]
+sdc = ["constraints/ldec_group.sdc", "constraints/shift_resets.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

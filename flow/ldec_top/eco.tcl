@@ -1,2 +1,5 @@
-# edits on the frozen database, applied in order; none so far
+# margin of the electrical repair on extracted parasitics, in percent
+set eco_margin 10
+
+# edits on the routed database, applied in order; none so far
 set eco_edits {}

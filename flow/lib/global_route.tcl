@@ -11,11 +11,13 @@ routing_layers
 source flow/$level/route.tcl
 
 # The level above sees no antenna area behind these pins in the abstract, so each input gets a diode
-# beside its pin here.
+# beside its pin here. A net kept from buffers at placement runs straight to a partition's pin, whose
+# own diode serves it.
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster $antenna_cell]
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  if {[[$bterm getNet] isDoNotTouch]} continue
   set cell [odb::dbInst_create $block $diode "[$bterm getName]_diode"]
   [$cell findITerm $antenna_pin] connect [$bterm getNet]
   set box [$bterm getBBox]

@@ -89,6 +89,7 @@ set ::clock_tree_built 1
 set level [expr {$scope eq "flat" ? "ldec_top" : "ldec_group"}]
 capture sdc_log { read_sdc constraints/$level.sdc }
 if {[regexp -line {^(Warning|Error).*$} $sdc_log line]} { error "measure: constraints/$level.sdc: $line" }
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) eq "shift"} { read_sdc constraints/shift_resets.sdc }
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
 }
