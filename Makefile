@@ -49,11 +49,8 @@ build/%/route.sum: build/%/global_route.odb FORCE
 build/%/final.sum: build/%/route.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/final.tcl flow/lib/clock_tree.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.sdc $< $(call block_views,$*)
 
-build/%/eco.sum: build/%/final.odb FORCE
-	@scripts/stamp $@ $(library) flow/lib/eco.tcl flow/$*/setup.tcl flow/$*/route.tcl flow/$*/eco.tcl constraints/$*.sdc $< $(call block_views,$*)
-
-build/%/gds.sum: build/%/eco.odb FORCE
-	@scripts/stamp $@ flow/lib/gds.py build/$*/eco.def $(call layout_lefs,$*) $(call layout_gds,$*)
+build/%/gds.sum: build/%/final.odb FORCE
+	@scripts/stamp $@ flow/lib/gds.py build/$*/final.def $(call layout_lefs,$*) $(call layout_gds,$*)
 
 # hand-off views from the routed partition; GROUP_VIEWS=detail_place gives early ones from placement
 GROUP_VIEWS ?= final
@@ -87,14 +84,9 @@ build/%/route.odb: build/%/route.sum
 build/%/final.odb: build/%/final.sum
 	$(call openroad,final)
 
-# the last repair on the routed database; the partition's views come from final.odb, since the repair
-# changes no pin and only nets inside the partition
-build/%/eco.odb: build/%/eco.sum
-	$(call openroad,eco)
-
 # gds from the routed def and the kit's cell layouts, by the kit's layer map
 build/%/final.gds: build/%/gds.sum
-	klayout -zz -r flow/lib/gds.py -rd top=$* -rd def_file=build/$*/eco.def -rd out=$@ \
+	klayout -zz -r flow/lib/gds.py -rd top=$* -rd def_file=build/$*/final.def -rd out=$@ \
 	  -rd map_file=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map \
 	  -rd lefs="$(call layout_lefs,$*)" -rd gds_files="$(call layout_gds,$*)" > build/$*/gds.log 2>&1 \
 	  || { tail -20 build/$*/gds.log; exit 1; }
@@ -113,14 +105,13 @@ place-%: build/%/detail_place.odb ;
 clock-%: build/%/clock.odb ;
 global_route-%: build/%/global_route.odb ;
 route-%: build/%/final.odb ;
-eco-%: build/%/eco.odb ;
 gds-%: build/%/final.gds ;
 abstract-ldec_group: build/ldec_group/ldec_group.lef ;
 
 # hand-off views of a routed level: GDS, LEF, Liberty for each corner (one a session), netlist, SPEF and SDC
-handoff-%: build/%/eco.odb build/%/final.gds
+handoff-%: build/%/final.odb build/%/final.gds
 	LEVEL=$* openroad -exit -no_init flow/lib/handoff.tcl > build/$*/handoff.log 2>&1 || { tail -20 build/$*/handoff.log; exit 1; }
-	$(foreach corner,$(CORNERS),LEVEL=$* CORNER=$(corner) VIEWS_FROM=eco openroad -exit -no_init flow/lib/abstract.tcl \
+	$(foreach corner,$(CORNERS),LEVEL=$* CORNER=$(corner) VIEWS_FROM=final openroad -exit -no_init flow/lib/abstract.tcl \
 	  > build/$*/handoff_$(corner).log 2>&1 || { tail -20 build/$*/handoff_$(corner).log; exit 1; };)
 	cp build/$*/final.gds build/$*/handoff/$*.gds
 	cp build/$*/$*.lef $(foreach corner,$(CORNERS),build/$*/$*_$(corner).lib) build/$*/handoff/
@@ -153,9 +144,9 @@ doc/images/%_placed.png: build/%/detail_place.odb flow/lib/layout_image.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/lib/layout_image.py build/$*/detail_place.def $@ $(call layout_lefs,$*)
 
-doc/images/%_routed.png: build/%/eco.odb flow/lib/layout_image.py
+doc/images/%_routed.png: build/%/final.odb flow/lib/layout_image.py
 	@mkdir -p $(@D)
-	$(PYTHON) flow/lib/layout_image.py build/$*/eco.def $@ $(call layout_lefs,$*)
+	$(PYTHON) flow/lib/layout_image.py build/$*/final.def $@ $(call layout_lefs,$*)
 
 # function: reference model tests, the testbench and the project's own reset simulation
 test-model:

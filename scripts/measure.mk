@@ -1,6 +1,6 @@
 # the project's own measurements of the routed levels, written to build/measure
-GROUP_ODB ?= build/ldec_group/eco.odb
-TOP_ODB ?= build/ldec_top/eco.odb
+GROUP_ODB ?= build/ldec_group/final.odb
+TOP_ODB ?= build/ldec_top/final.odb
 GROUP_SIGNOFF ?= build/signoff/ldec_group
 TOP_SIGNOFF ?= build/signoff/ldec_top
 GROUP_LIB ?= build/ldec_group/ldec_group_typ.lib

@@ -1,6 +1,6 @@
 # scan shift simulation of the routed levels; the top takes the partition's netlist for its four instances
-SCAN_ODB_ldec_group ?= build/ldec_group/eco.odb
-SCAN_ODB_ldec_top ?= build/ldec_top/eco.odb
+SCAN_ODB_ldec_group ?= build/ldec_group/final.odb
+SCAN_ODB_ldec_top ?= build/ldec_top/final.odb
 SCAN_JOBS ?= 4
 
 .PHONY: scan-flush scan-flush-ldec_group scan-flush-ldec_top scan-selftest

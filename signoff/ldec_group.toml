@@ -3,7 +3,7 @@ design = "designs/ldec_group.json"
 
 [files]
 synth = "build/ldec_group/synth.v"
-odb = "build/ldec_group/eco.odb"
+odb = "build/ldec_group/final.odb"
 gds = "build/ldec_group/final.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "designs/ldec_top.json"
 
 [files]
 synth = "build/ldec_top/synth.v"
-odb = "build/ldec_top/eco.odb"
+odb = "build/ldec_top/final.odb"
 gds = "build/ldec_top/final.gds"
 
 [[mode]]

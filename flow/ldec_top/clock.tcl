@@ -90,9 +90,11 @@ proc region_arrivals {corner} {
     if {[[[$iterm getInst] getMaster] getName] in $blocks} continue
     set region ""
     foreach cell [clock_drivers $iterm] {
-      if {[regexp {^clock_region_(\d+_\d+)$} [$cell getName] -> region]} break
+      if {[regexp {^(?:clone_\d+_)?clock_region_(\d+_\d+)$} [$cell getName] -> region]} break
     }
-    if {$region eq ""} { error "clock: [pin_name $iterm] hangs below no region root" }
+    if {$region eq ""} {
+      error "clock: [pin_name $iterm] hangs below no region root, but [lmap cell [clock_drivers $iterm] { $cell getName }]"
+    }
     dict lappend times $region [expr {[dict get $corners $corner] * 1e9}]
   }
   return [dict map {region values} $times {
@@ -108,11 +110,17 @@ proc delay_roots {gaps} {
   set inserted 0
   foreach {cell gap} $gaps {
     lassign [$cell getLocation] x y
+
+    # the tree builder can clone a root, and the clones take the same delay
+    set roots [list $cell]
+    for {set clone 1} {[[ord::get_db_block] findInst clone_${clone}_[$cell getName]] ne "NULL"} {incr clone} {
+      lappend roots [[ord::get_db_block] findInst clone_${clone}_[$cell getName]]
+    }
     set cells [expr {$gap > 2 * $delay_step ? int(0.8 * $gap / $delay_step) : int($gap / $delay_step + 0.25)}]
     for {set count 0} {$count < $cells} {incr count} {
       set name clock_delay_[incr ::clock_delays]
-      insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins [$cell getName]/A] -buffer_name $name \
-        -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4.0}]]
+      insert_buffer -buffer_cell $delay_buffer -load_pins [lmap root $roots { get_pins [$root getName]/A }] \
+        -buffer_name $name -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4.0}]]
       incr inserted
     }
   }

@@ -16,7 +16,10 @@ set bank_gap 120.0
 set bank_east_column 60.0
 set sram_halo 10.0
 set sram_channel 48.0
-set north_strip_min 120.0
+# The strip carries every partition's bus east over the partitions, which block Metal1 to Metal5: 477
+# nets cross it between the third and fourth partition. At 120 um its horizontal tracks, less the
+# global router's reserve, held 389 of them.
+set north_strip_min 180.0
 
 # power grid
 set grid_layers {TopMetal1 TopMetal2}

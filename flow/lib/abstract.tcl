@@ -6,7 +6,7 @@ read_libraries $corner
 
 # a view holds one corner, or the fast view gets the slow clock-to-output
 set timing_views 1
-if {$views_from in {final eco}} {
+if {$views_from eq "final"} {
   set ::clock_tree_built 1
   read_constraints
   define_process_corner -ext_model_index 0 X

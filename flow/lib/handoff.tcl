@@ -1,5 +1,5 @@
 source flow/lib/init.tcl
-read_db $build/eco.odb
+read_db $build/final.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints
