@@ -159,9 +159,10 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells $blocks -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# turned srams: their metal4 supply pins run east-west, so TopMetal1 straps cross them
+# turned srams: their metal4 supply pins run east-west, so TopMetal1 straps cross them, 40 um apart to
+# leave Metal5 between their via stacks to the signals that cross the bank
 define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -grid_over_boundary
-add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 20.0 -offset 5.0
+add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 40.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 pdngen

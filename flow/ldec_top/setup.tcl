@@ -13,9 +13,12 @@ set core_margin 20.0
 set partition_channel 39.84
 set partition_west_room 60.0
 set bank_gap 120.0
-set bank_east_column 60.0
+# The block buffer's nets reach the srams' pins only through the channels and the east column, since the
+# srams block Metal1 to Metal4 and their straps most of Metal5. With channels of 48 um and a column of
+# 60 um, global routing overflowed 24,000 times in the bank.
+set bank_east_column 120.0
 set sram_halo 10.0
-set sram_channel 48.0
+set sram_channel 96.0
 # The strip carries every partition's bus east over the partitions, which block Metal1 to Metal5: 477
 # nets cross it between the third and fourth partition. At 120 um its horizontal tracks, less the
 # global router's reserve, held 389 of them.
