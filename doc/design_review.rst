@@ -36,12 +36,12 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - The clock plan did not nest the levels. Top flip-flops at 2.4 to 2.7 ns captured partition outputs launched at 3.95 to 4.6 ns, a flat skew of 1.25 to 2.2 ns against 0.8 ns.
      - The top delivers T to the partition clock pins and balances its own flip-flops and SRAMs to T + P, with P fixed to within 0.1 ns once the partition is built.
-     - Clock report script (flat insertion and skew at both corners), after clock-tree synthesis.
+     - ``make measure-clocks`` (runs/r12_signoff.rst): flat skew 0.846 ns at the slow corner with the top on placement estimates, still over 0.8 ns.
    * - R6
      - high
      - With SRAMs counted as sinks, a 0.2 to 0.4 ns SRAM lead on top of the other segments gave 0.85 to 1.05 ns of skew. The read path has 0.87 ns of slack without a lead, and the data and mask hold time at the slow corner is 1.03 to 1.07 ns.
      - The SRAM lead is at most 0.15 ns within a split of 0.15 + 0.35 + 0.15 + 0.15 ns, and SRAM input hold is met with delay cells.
-     - Clock report script; flat timing; hold-buffer area script, after clock-tree synthesis.
+     - ``make measure-clocks``, ``measure-flat`` and ``measure-hold`` (runs/r12_signoff.rst): partition SRAM pins 0.32 ns after the flip-flops, top SRAM pins 0.16 ns ahead after repair, hold cells 2.05% of cell area.
    * - R7
      - medium
      - With 8-byte chunks, 24 links at 1.0 Gb/s need 480 M words/s of block buffer against 470 M. With 9-byte chunks at full rate, a partition needs 12 page writes in 11 cycles.

@@ -44,6 +44,10 @@ Four changes closed placement:
      - -0.438
      - +0.571
      - 0
+   * - Strip of 180 um, channels of 96 um, east column of 120 um (aef778d)
+     - +0.441
+     - +0.418
+     - 0
 
 The second row already carried the LEF's via resistance (r10), which slowed every buffered net, and repair strung 50 ``sg13g2_buf_1`` cells in one path. The same netlist met timing once the placement settled.
 
@@ -68,6 +72,16 @@ The tree now clones each clock gate for every 64 of its registers, in 100 um col
    slow insertion_ns 4.854 spread_ns 0.603 earliest_ns 4.526 latest_ns 5.129 sram_lead_ns 0.135
    fast insertion_ns 2.536 spread_ns 0.813 earliest_ns 2.223 latest_ns 3.035 sram_lead_ns -0.083
    stage clock worst_slack_ns -0.059 tns_ns -0.06 cells 29442 cell_area_um2 710757 utilization_pct 61.0
+
+With the wider strip, channels and east column of aef778d (r12), the same stage gave:
+
+.. code-block:: text
+
+   slow insertion_ns 4.453 spread_ns 0.606 earliest_ns 4.052 latest_ns 4.658 sram_lead_ns 0.159
+   fast insertion_ns 2.382 spread_ns 0.673 earliest_ns 2.035 latest_ns 2.708 sram_lead_ns 0.005
+   stage clock worst_slack_ns 0.063 tns_ns 0.00 cells 28193 cell_area_um2 690247 utilization_pct 39.3
+
+The partition pins arrive at 2.418 ns (2.410 to 2.425) with 174 delay cells, within the plan's 2.6 ns. After the repairs that follow the tree, the top's SRAM clock pins lead its flip-flops' mean by 0.159 ns, against 0.15 ns at most.
 
 These are placement estimates. The lower half of the west bank channel sets the latest arrival, 5.04 ns, with a spread of 0.5 ns inside the region. The partition pins therefore arrive at 2.92 ns, against the plan's 2.6 ns, and the top's own sinks spread over 0.6 ns, against 0.15 ns around T + P. The flat figures after routing are in the clock report of the sign-off record.
 

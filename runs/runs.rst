@@ -156,3 +156,53 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 710,757
      - r11_top_placement_clock.rst
+   * - Own measurement scripts
+     - both
+     - routed partition, placed top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r08_measurements.rst
+   * - Scan shift through every chain
+     - both
+     - routed partition, placed top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r09_scan_flush.rst
+   * - Fourth pass (a7542cc), sign-off OPEN
+     - ``ldec_group``
+     - GDS, sign-off
+     - +0.621
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 685,375
+     - r12_signoff.rst
+   * - Strip 180 um, channels 96 um, clock tree
+     - ``ldec_top``
+     - clock tree
+     - +0.063
+     - 0
+     - 
+     - 
+     - 
+     - 690,247
+     - r11_top_placement_clock.rst
+   * - Top global route, three iterations
+     - ``ldec_top``
+     - global route (overflow)
+     - 
+     - 
+     - 
+     - 9,408
+     - 
+     - 690,247
+     - r12_signoff.rst
