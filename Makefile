@@ -156,11 +156,12 @@ bench:
 	signoff run signoff/ldec_top.toml --only lock,design,bench --out build/signoff/ldec_top.bench
 
 SIGNOFF_CORES ?= 6
+comma := ,
 
 mutants: mutants-ldec_top mutants-ldec_group
 
 mutants-%:
-	signoff run signoff/$*.toml --only lock,design,bench,$(if $(filter ldec_top,$*),coverage,)mutants -j $(SIGNOFF_CORES) \
+	signoff run signoff/$*.toml --only lock,design,bench,$(if $(filter ldec_top,$*),coverage$(comma))mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/$*.mutants
 
 fourstate:
