@@ -71,8 +71,28 @@ The top was placed (+0.418 ns after detailed placement), its clock tree built (r
      - 1,051
      - 581
      - 178
+   * - The same, with the power-grid shapes over the SRAMs removed
+     - 1,210
+     - 586
+     - 161
+   * - The same, with the shapes in the channels and the east column removed
+     - 8,550
+     - 584
+     - 167
 
-Most of the overflow in the bank is at gcells of zero capacity. The power grid's via stacks from the Metal1 rails to the TopMetal1 straps stand in the bank channels and the east column, which carry every net of the block buffer, and they take that capacity. The overflow over the partitions comes from nets whose cells were left inside a partition's outline by global placement and pulled out by the legaliser. The top is therefore not routed, and it has no GDS and no sign-off in full. ``signoff run signoff/ldec_top.toml --early build/ldec_top/clock.odb`` passed its four checks (lock, exceptions, constrained, sdc).
+Most of the overflow in the bank is at gcells of zero capacity, and the shapes over the SRAMs cause it. The turned SRAMs have their Metal4 supply pins in a band 47 um wide along the pin edge, and the TopMetal1 straps join them there with full via arrays (9 x 4 cuts, 2.2 x 4.42 um pads on Metal5), right where the signals reach the SRAM pins. The overflow over the partitions comes from the ``ring_clk`` tree, whose partition pins lie on the partitions' west edges at mid-height, reached only through the 40 um channels.
+
+The via stacks over the SRAMs were then limited to two cuts square (``add_pdn_connect -max_rows 2 -max_columns 2``) and the top was built again from its floorplan (+0.418 ns after detailed placement, +0.063 ns after the tree). Its global route ran all 50 iterations and stopped on GRT-0116:
+
+.. code-block:: text
+
+   Metal2          204442         87623           42.86%             1 /  1 / 49
+   Metal3          362606        173689           47.90%             4 /  1 / 2775
+   Metal4          501986        130071           25.91%             1 /  3 / 1108
+   Metal5          653447        180084           27.56%             4 /  1 / 1633
+   Total          1722481        571467           33.18%            10 /  6 / 5565
+
+5,449 of the overflows are in the bank, 4,254 of them at zero capacity, so smaller via arrays do not free the pin band. What is left to try: SRAM supply straps that end outside the pin band, or a grid over the bank that joins the SRAM pins from TopMetal2, and a ``ring_clk`` tree fed from the north ends of the channels. The overflow over the partitions comes from nets whose cells were left inside a partition's outline by global placement and pulled out by the legaliser. The top is therefore not routed, and it has no GDS and no sign-off in full. ``signoff run signoff/ldec_top.toml --early build/ldec_top/clock.odb`` passed its four checks (lock, exceptions, constrained, sdc).
 
 Own measurements
 ----------------
@@ -127,4 +147,9 @@ Own measurements
 
 ``make scan-flush`` passed every chain: 5 in the partition (routed database) and 25 at the top (clock-tree database with the partition's routed netlist).
 
-Not run: ``make signoff`` from a clean checkout, which needs the top routed first.
+Mutants in CI on 13ddbfd: ``ldec_top`` 27 of 30 and 19 of 20 in control, ``ldec_group`` 26 of 30 and 19 of 20, and the top's coverage 99.1% of lines and 97.7% of branches. The survivors have no better test yet:
+
+- ``ldec_top``: ``pages_low`` without reset (page manager), ``idle && request_sync`` inverted (register bridge), a counter clear stuck at 0 (group registers), ``aligned_lock_start`` stuck at 0 in the decoder's history gate, and ``in_frame_previous`` without reset (ring node).
+- ``ldec_group``: ``idle && request_sync`` inverted (register bridge), a FIFO entry's gated clock inverted, ``decoded_byte`` without reset, and the gatherer's sequence gate enable stuck at 1.
+
+Not run: ``make signoff`` from a clean checkout, which needs the top routed first. ``.ci/run`` passed on a clean clone of 13ddbfd in 13 min 18 s.

@@ -206,3 +206,23 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 690,247
      - r12_signoff.rst
+   * - Top global route, SRAM vias of two cuts square, 50 iterations
+     - ``ldec_top``
+     - global route (GRT-0116)
+     - 
+     - 
+     - 
+     - 5,565
+     - 
+     - 690,247
+     - r12_signoff.rst
+   * - CI on a clean clone (13ddbfd)
+     - both
+     - partition placement, mutants, coverage, early checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r12_signoff.rst

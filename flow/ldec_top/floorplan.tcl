@@ -159,10 +159,11 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells $blocks -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# turned srams: their metal4 supply pins run east-west, so TopMetal1 straps cross them, 40 um apart to
-# leave Metal5 between their via stacks to the signals that cross the bank
+# Turned srams: their metal4 supply pins run east-west in a band along the pin edge, so TopMetal1 straps
+# cross them there. Full via arrays in that band took the routing to the sram pins (8,661 overflows in
+# the bank against 1,210 without them), so each stack is at most two cuts square.
 define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -grid_over_boundary
 add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 40.0 -offset 5.0
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 2 -max_columns 2
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 pdngen

@@ -8,7 +8,7 @@ The routed partition: the two page-buffer SRAMs at the north-west under their Me
 
 ## Status
 
-The RTL is frozen (see below). The partition runs from synthesis through scan, placement, clock tree, routing and GDS, and its full `signoff run` passes 26 checks, DRC and LVS among them. It misses on one antenna net and on slew and capacitance at a few hold cells that drive into the SRAM channel, which stand in signoff/pending (runs/r12_signoff.rst). The top is placed and clock-tree built, but its global routing overflows in the block buffer, where the power grid's via stacks take the channels' capacity. The top is therefore neither routed nor signed off, and its flat figures below are placement estimates. Nothing is signed off yet.
+The RTL is frozen (see below). The partition runs from synthesis through scan, placement, clock tree, routing and GDS, and its full `signoff run` passes 26 checks, DRC and LVS among them. It misses on one antenna net and on slew and capacitance at a few hold cells that drive into the SRAM channel, which stand in signoff/pending (runs/r12_signoff.rst). The top is placed and clock-tree built, but its global routing still overflows 5,565 times after 50 iterations, nearly all in the block buffer, where the straps' via stacks over the SRAMs' supply band take the routing to the SRAM pins. The top is therefore neither routed nor signed off, and its flat figures below are placement estimates. Nothing is signed off yet.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -25,9 +25,9 @@ The RTL is frozen (see below). The partition runs from synthesis through scan, p
 | Hold buffers | under 10% of cell area | 1.50% partition, 4.21% top before routing, 2.05% in all | r12 (aef778d) |
 | Static IR drop, each rail, each level | 1.5% | partition 0.62% VDD, 0.60% VSS; top before routing 0.69%, 0.59% | r12 (aef778d) |
 | Busy latency | within 6 cycles | 5 cycles on and off | r08 (2ddc26e) |
-| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r05 (fae1740) |
-| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r12 (aef778d) |
-| Coverage, lines and branches | 90% | 99.1% and 97.7% (all RTL, top level) | r12 (aef778d) |
+| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r12, CI (13ddbfd) |
+| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r12, CI (13ddbfd) |
+| Coverage, lines and branches | 90% | 99.1% and 97.7% at the top, 98.8% and 97.3% in the partition | r12 (13ddbfd, aef778d) |
 | Scan shift through every chain | every chain | 5 partition chains, 25 top chains | r09, r12 |
 
 ## RTL freeze
@@ -43,7 +43,7 @@ The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a re
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. On a clean clone of 13ddbfd, `.ci/run` passed in 13 min 18 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
