@@ -228,7 +228,7 @@ Inside a partition, data flows north. The link units lie along the south edge in
 Outline
 ~~~~~~~
 
-The outline below is fixed at RTL freeze. The floorplan scripts derive it from the scan netlists, and the figures are those of ``make floorplan-ldec_group`` and ``make floorplan-ldec_top`` at the freeze.
+The outline below is fixed at RTL freeze. The floorplan scripts derive it from the scan netlists, and the figures are those of the floorplan stages of both levels on aef778d.
 
 The partition's scan netlist has 590,631 um2 of standard cells, which at the starting utilization of 52% need 1,135,829 um2. The two page-buffer SRAMs (685.49 x 219.77 um each, stacked with 6 um halos) take a keep-out of 324,115 um2 in whole rows. The core of 1,459,944 um2 is cut at a height of 1.44 times its width and rounded out to the placement grid, and a margin of about 15 um surrounds it.
 
