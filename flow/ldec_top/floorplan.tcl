@@ -159,11 +159,30 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells $blocks -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
-# Turned srams: their metal4 supply pins run east-west in a band along the pin edge, so TopMetal1 straps
-# cross them there. Full via arrays in that band took the routing to the sram pins (8,661 overflows in
-# the bank against 1,210 without them), so each stack is at most two cuts square.
+# Turned srams: their Metal4 supply pins run east-west across the macro, about 8.5 um apart, and the
+# TopMetal1 straps cross them. Metal5 is the only horizontal layer over an sram, and the pads of the
+# generated via arrays, as tall as each pin, took half its tracks. Single small stacks of four Via4 cuts in
+# a row and two TopVia1 cuts leave pads 0.62 um tall: global routing of the placed top then overflowed
+# 620 times against 1,618 after 50 iterations.
+proc via_box {via layer box} {
+  set layer [[ord::get_db_tech] findLayer $layer]
+  odb::dbBox_create $via $layer {*}[lmap value $box { expr {round($value * $::dbu)} }]
+}
+set tech [ord::get_db_tech]
+set via4 [odb::dbTechVia_create $tech ldec_sram_via4]
+via_box $via4 Metal4 {-0.76 -0.31 0.76 0.31}
+foreach x {-0.615 -0.205 0.205 0.615} {
+  via_box $via4 Via4 [list [expr {$x - 0.095}] -0.095 [expr {$x + 0.095}] 0.095]
+}
+via_box $via4 Metal5 {-0.76 -0.31 0.76 0.31}
+set topvia1 [odb::dbTechVia_create $tech ldec_sram_topvia1]
+via_box $topvia1 Metal5 {-0.76 -0.31 0.76 0.31}
+via_box $topvia1 TopVia1 {-0.63 -0.21 -0.21 0.21}
+via_box $topvia1 TopVia1 {0.21 -0.21 0.63 0.21}
+via_box $topvia1 TopMetal1 {-1.05 -0.63 1.05 0.63}
+
 define_pdn_grid -name sram -macro -cells $sram -voltage_domains CORE -halo [list $sram_halo $sram_halo $sram_halo $sram_halo] -grid_over_boundary
 add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 40.0 -offset 5.0
-add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -max_rows 2 -max_columns 2
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1} -fixed_vias {ldec_sram_via4 ldec_sram_topvia1} -max_rows 1 -max_columns 1
 add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 pdngen

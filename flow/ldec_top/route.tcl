@@ -3,6 +3,13 @@ foreach corner {slow fast} {
   foreach view $blocks { read_liberty -corner $corner build/$view/${view}_$corner.lib }
 }
 
+# global route over the srams on Metal5
+set route_srams_as_covers 1
+
+# The north strip above the fourth partition carries every lane's bus east, and global routing left 28
+# overflows there with half of Metal3 held back. The strip has few cell pins, so Metal3 keeps 60%.
+set_global_routing_layer_adjustment Metal3 0.4
+
 # antenna diodes
 set antenna_cell sg13g2_antennanp
 set antenna_pin A

@@ -9,6 +9,7 @@ read_constraints
 set_dont_use $dont_use
 routing_layers
 source flow/$level/route.tcl
+set displacement [expr {[info exists place_displacement] ? [list -max_displacement $place_displacement] : {}}]
 
 # The level above sees no antenna area behind these pins in the abstract, so each input gets a diode
 # beside its pin here. A net kept from buffers at placement runs straight to a partition's pin, whose
@@ -24,10 +25,20 @@ foreach bterm [$block getBTerms] {
   $cell setLocation [$box xMin] [$box yMin]
   $cell setPlacementStatus PLACED
 }
-detailed_placement
+detailed_placement {*}$displacement
 global_connect
 
-global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
+# The global router blocks the layer above a macro's obstructions too. Over the top's srams that is
+# Metal5, the only layer that crosses them, which the detailed router can use. The srams count as covers
+# while the router builds its grid, which keeps their own Metal1 to Metal4 blocked.
+if {[info exists route_srams_as_covers] && $route_srams_as_covers} {
+  set sram_master [[ord::get_db] findMaster $sram]
+  $sram_master setType COVER
+  global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
+  $sram_master setType BLOCK
+} else {
+  global_route -congestion_report_file $build/reports/congestion.rpt -congestion_iterations 50 -verbose
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage global_route_initial
@@ -38,13 +49,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$displacement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$displacement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
@@ -53,7 +64,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$displacement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage global_route_repaired
