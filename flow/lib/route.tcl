@@ -12,8 +12,11 @@ source flow/$level/route.tcl
 detailed_route -output_drc $build/reports/route_drc.rpt \
   -verbose 1
 
-# antennas that the routed wires still break get diodes and another pass, with the fill out of their way
-if {[check_antennas]} {
+# Antennas that the routed wires still break get diodes and another pass, with the fill out of their way.
+# A pass moves other wires and can break the rule on a net that passed before, so it repeats.
+set antenna_rounds 3
+set round 0
+while {[check_antennas] && [incr round] <= $antenna_rounds} {
   remove_fillers
   repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
   detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
