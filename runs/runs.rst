@@ -226,3 +226,23 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 
      - r12_signoff.rst
+   * - Antenna repair rounds (c27f6ee), sign-off OPEN
+     - ``ldec_group``
+     - GDS, sign-off
+     - +0.621
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 685,381
+     - r13_group_electrical.rst
+   * - Electrical repair after the antenna repair, withdrawn
+     - ``ldec_group``
+     - global route (EST-0104)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r13_group_electrical.rst

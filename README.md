@@ -8,7 +8,7 @@ The routed partition: the two page-buffer SRAMs at the north-west under their Me
 
 ## Status
 
-The RTL is frozen (see below). The partition runs from synthesis through scan, placement, clock tree, routing and GDS, and its full `signoff run` passes 26 checks, DRC and LVS among them. It misses on one antenna net and on slew and capacitance at a few hold cells that drive into the SRAM channel, which stand in signoff/pending (runs/r12_signoff.rst). The top is placed and clock-tree built, but its global routing still overflows 5,565 times after 50 iterations, nearly all in the block buffer, where the straps' via stacks over the SRAMs' supply band take the routing to the SRAM pins. The top is therefore neither routed nor signed off, and its flat figures below are placement estimates. Nothing is signed off yet.
+The RTL is frozen (see below). The partition runs from synthesis through scan, placement, clock tree, routing and GDS, and its full `signoff run` passes 26 checks, DRC and LVS among them. It misses on slew and capacitance at a few hold cells that drive into the SRAM channel, which stand in signoff/pending (runs/r13_group_electrical.rst). The top is placed and clock-tree built, but its global routing still overflows 5,565 times after 50 iterations, nearly all in the block buffer, where the straps' via stacks over the SRAMs' supply band take the routing to the SRAM pins. The top is therefore neither routed nor signed off, and its flat figures below are placement estimates. Nothing is signed off yet.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
