@@ -1,7 +1,7 @@
 Partition antenna, slew and capacitance
 =======================================
 
-The partition's sign-off on a7542cc (r12) left one antenna net and slew and capacitance misses at a few cells that drive into the SRAM channel. Each miss was traced on the routed database and its logs. The route stage and those after it were built again with ``make gds-ldec_group THREADS=6`` from the global-route database of a7542cc, and the result (c27f6ee) was signed off with ``signoff run signoff/ldec_group.toml -j 6``.
+The partition's sign-off on a7542cc (r12) left one antenna net and slew and capacitance misses at a few cells that drive into the SRAM channel. Each miss was traced on the routed database and its logs. The route stage and those after it were built again with ``make gds-ldec_group THREADS=6`` from the global-route database of a7542cc, and the result (f1a7021) was signed off with ``signoff run signoff/ldec_group.toml -j 6``.
 
 Antenna net
 -----------
@@ -94,7 +94,7 @@ A session that ran only the global route, the antenna repair and the estimate (n
 Results
 -------
 
-The full sign-off of c27f6ee passed DRC, LVS, slack, clocks, gatesim and mutants, and ended as below only because the antenna row was still listed in signoff/pending with nothing under it:
+The full sign-off of f1a7021 passed DRC, LVS, slack, clocks, gatesim and mutants, and ended as below only because the antenna row was still listed in signoff/pending with nothing under it:
 
 .. code-block:: text
 
@@ -129,3 +129,16 @@ With the row removed, ``signoff run signoff/ldec_group.toml --only antenna,elect
    * - Sign-off
      - OPEN, 26 passed, open: antenna, electrical
      - antenna passed, electrical open
+
+A full ``signoff run signoff/ldec_group.toml -j 5`` on the same layout, with the antenna row removed from signoff/pending, gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ldec_group (not signed off): 27 passed; open: electrical
+
+That run was made in a separate checkout, where the lock check does not apply, so it reads "not applicable: lock".
+
+Global route over the SRAMs
+---------------------------
+
+The detour comes from the global router, which blocks Metal5 over the SRAMs because of their Metal4 obstructions (runs/r14_top_global_route.rst). A trial with the SRAMs counted as covers during global routing (``route_srams_as_covers``), as the top does, left 6 overflows on Metal4 after 50 iterations and stopped the stage (GRT-0116). The partition therefore keeps the router's own model, and the trial was not taken further.

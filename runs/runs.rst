@@ -226,7 +226,7 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 
      - r12_signoff.rst
-   * - Antenna repair rounds (c27f6ee), sign-off OPEN
+   * - Antenna repair rounds (f1a7021), sign-off OPEN
      - ``ldec_group``
      - GDS, sign-off
      - +0.621
