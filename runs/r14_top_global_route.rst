@@ -53,3 +53,15 @@ The last 28 overflows lay in the north strip above the fourth partition, where e
      - -3.92
 
 The initial slack of -10.19 ns came from nets that went round the bank, one with 1.26 pF. After the change the worst initial paths are single nets of 0.85 to 1.02 pF in the north strip and the packer, which the repair after global route buffers.
+
+Repair after global route
+-------------------------
+
+The stage's electrical repair inserted 105 buffers and the setup repair left -0.096 ns at three endpoints. The hold repair then started from -2.085 ns at 2,522 endpoints, against -0.348 ns at the clock tree (``reports/clock.hold``). The worst of them are the block buffer's data pins, whose clock now arrives 1.85 ns late through one feeder net of the bank's west region:
+
+.. code-block:: text
+
+     1    0.69    0.07    0.18    1.99 ^ clock_feed_9_2_3/X (sg13g2_buf_16)
+     1    0.05    0.13    1.85    3.84 ^ clock_feed_9_2_4/X (sg13g2_buf_16)
+
+The feeder runs from the north strip at (4,016, 1,554) to the gap between the fourth partition and the bank at (4,351, 926). Its guide goes west to the channel between the third and fourth partitions, down that channel to the south margin, east along the margin and up the gap, about 4.1 mm for a 1 mm connection. The gap's vertical tracks near the strip are taken by the nets between the bank's west channel and the cells in the gap, and the router gives the clock net no precedence. The hold repair on these estimates is not valid, so the stage was not taken on to detailed routing. The next run routes the clock nets first, or moves that feeder's path out of the gap, before any repair.
