@@ -246,3 +246,23 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 
      - r13_group_electrical.rst
+   * - Top global route, single small SRAM vias, placed top
+     - ``ldec_top``
+     - global route (experiment)
+     - 
+     - 
+     - 
+     - 620
+     - 
+     - 
+     - r14_top_global_route.rst
+   * - Top global route, clock tree's database, SRAMs as covers, Metal3 at 60% (d30f628)
+     - ``ldec_top``
+     - global route, repair stopped
+     - -3.915
+     - -13.59
+     - -2.085
+     - 0
+     - 
+     - 690,470
+     - r14_top_global_route.rst

@@ -8,7 +8,7 @@ The routed partition: the two page-buffer SRAMs at the north-west under their Me
 
 ## Status
 
-The RTL is frozen (see below). The partition runs from synthesis through scan, placement, clock tree, routing and GDS, and its full `signoff run` passes 26 checks, DRC and LVS among them. It misses on slew and capacitance at a few hold cells that drive into the SRAM channel, which stand in signoff/pending (runs/r13_group_electrical.rst). The top is placed and clock-tree built, but its global routing still overflows 5,565 times after 50 iterations, nearly all in the block buffer, where the straps' via stacks over the SRAMs' supply band take the routing to the SRAM pins. The top is therefore neither routed nor signed off, and its flat figures below are placement estimates. Nothing is signed off yet.
+The RTL is frozen (see below). The partition runs from synthesis through scan, placement, clock tree, routing and GDS, and its full `signoff run` passes 27 checks, DRC, LVS and antennas among them. It misses only on slew and capacitance at a few hold cells whose nets go round the SRAM pair into the channel, which stand in signoff/pending (runs/r13_group_electrical.rst). The top is placed and clock-tree built, and its global routing now ends with no overflow (runs/r14_top_global_route.rst): the SRAM supply stacks are single small vias, and the SRAMs count as covers while the global router builds its grid, because the router otherwise blocks Metal5 over them. The repair after global route then found one clock feeder of the block buffer detoured by 4 mm, which puts its SRAMs 1.85 ns late, so the top has not yet gone on to detailed routing. The top is therefore neither routed nor signed off, and its flat figures below are placement estimates. Nothing is signed off yet.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -16,8 +16,8 @@ The RTL is frozen (see below). The partition runs from synthesis through scan, p
 | Partition size | about 16,000 cells | 24,809 logic cells at `BYTE_FIFO_DEPTH` = 8 | r12 (aef778d) |
 | Top's own logic | about 12,000 cells | 16,001 logic cells | r11 (aef778d) |
 | Setup slack after placement, partition and top | no worse than -0.43 ns | +0.27 ns and +0.42 ns | r10, r11 (aef778d) |
-| Setup and hold, sign-off, partition | no negative slack | +0.621 ns and +0.049 ns | r12 (aef778d) |
-| Setup and hold, sign-off, top | no negative slack | not routed (open) | r12 |
+| Setup and hold, sign-off, partition | no negative slack | +0.621 ns and +0.049 ns | r13 (f1a7021) |
+| Setup and hold, sign-off, top | no negative slack | not routed (open) | r14 |
 | Flat setup and hold through both levels | no negative slack | -1.277 ns and -0.143 ns, top on placement estimates (open) | r12 (aef778d) |
 | Flat clock insertion, slow corner | at most 5.1 ns | 4.87 ns, top on placement estimates | r12 (aef778d) |
 | Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.846 ns slow (open), 0.650 ns fast, top on placement estimates | r12 (aef778d) |
