@@ -24,6 +24,7 @@ module ldec_top_tb;
   // ways to bring a link back into lock after four code errors
   localparam int REALIGN_RESTART = 0;
   localparam int REALIGN_SHARED_BIT = 1;
+  localparam int REALIGN_HISTORY = 2;
 
   // control characters (byte value, sent with the control flag)
   localparam logic [7:0] K28_0 = 8'h1C;
@@ -597,6 +598,17 @@ module ldec_top_tb;
       push_idles(link, 2);
       queue_chunk(link, 30, ERROR_UNSEEN, 0, none);
       push_idles(link, 1);
+    end else if (way == REALIGN_HISTORY) begin
+      // lock is taken again on the third idle, and four errors between decoded symbols 4 and 14 lose it.
+      // The last one falls where a history kept from before the relock would hide it.
+      push_idles(link, 6);
+      for (int i = 0; i < 3; i++)
+        push_code_error(link);
+      push_idles(link, 7);
+      push_code_error(link);
+      expect_event(link, COUNT_CODE, 4, 4);
+      expect_event(link, COUNT_LOCK, 1, 1);
+      push_idles(link, 6);
     end else begin
       // a comma at offset 0, then two commas sharing one bit in one window (offsets 0 and 9), counted in line order
       if (line_offset[link] != 0)
@@ -1928,6 +1940,8 @@ module ldec_top_tb;
       request_realign(link, REALIGN_RESTART);
       request_idles(link, 2);
       request_realign(link, REALIGN_SHARED_BIT);
+      request_idles(link, 2);
+      request_realign(link, REALIGN_HISTORY);
       request_idles(link, 8);
     end
     wait_drained(3000);
