@@ -1920,7 +1920,7 @@ module ldec_top_tb;
       ring_expect(group + 1, 8'h03, 16);
     end
 
-    // every kind of error on every link, and every counter read back
+    // every kind of error on every link
     ring_write(0, 8'h01, 200);
     for (int link = 0; link < LINKS; link++) begin
       for (int i = 0; i <= link % 4; i++) begin
@@ -1938,7 +1938,23 @@ module ldec_top_tb;
       request_idles(link, 2);
       request_chunk(link, 30, ERROR_NONE, 0);
       request_realign(link, REALIGN_RESTART);
-      request_idles(link, 2);
+      request_idles(link, 8);
+    end
+    wait_drained(3000);
+    check_delivery();
+
+    // a write clears each counter of group 0 and of link 19, so that only the realignments below are counted there
+    for (int link = 0; link < LINKS; link++)
+      if (link < 6 || link == 19) begin
+        for (int counter = 0; counter < 7; counter++) begin
+          ring_write(link / 6 + 1, 8'h10 + 8 * (link % 6) + counter, 32'hFFFF_FFFF);
+          expected_low[link][counter] = 0;
+          expected_high[link][counter] = 0;
+        end
+      end
+
+    // lock lost and taken again, and every counter read back
+    for (int link = 0; link < LINKS; link++) begin
       request_realign(link, REALIGN_SHARED_BIT);
       request_idles(link, 2);
       request_realign(link, REALIGN_HISTORY);
@@ -1948,15 +1964,8 @@ module ldec_top_tb;
     check_delivery();
     for (int group = 1; group <= 4; group++)
       ring_write(group, 8'h02, 512);
-    for (int link = 0; link < LINKS; link++) begin
+    for (int link = 0; link < LINKS; link++)
       check_expected_counters(link);
-      if (link == 1 || link == 19) begin
-        for (int counter = 0; counter < 7; counter++)
-          ring_write(link / 6 + 1, 8'h10 + 8 * (link % 6) + counter, 32'hFFFF_FFFF);
-        for (int counter = 0; counter < 7; counter++)
-          check_counter(link, counter, 0, 0);
-      end
-    end
 
     // read and write with the unused bits
     masks = '{32'h0, 32'hFFFF, 32'h1F1F, 32'h0, 32'h0};
