@@ -1672,6 +1672,18 @@ module ldec_top_tb;
       check_counter(link, COUNT_LOST, lost_count[link], lost_count[link]);
     end
 
+    // a write clears the counts
+    for (int link = 0; link < 6; link++) begin
+      if (delivered_truncated[link] != 0) begin
+        ring_write(1, 8'h10 + 8 * link + COUNT_TRUNCATED, 0);
+        check_counter(link, COUNT_TRUNCATED, 0, 0);
+      end
+      if (lost_count[link] != 0) begin
+        ring_write(1, 8'h10 + 8 * link + COUNT_LOST, 0);
+        check_counter(link, COUNT_LOST, 0, 0);
+      end
+    end
+
     // the two closes with no data
     if (tail_closes[0] == 0 || tail_close_length[0] != 64 * free_pages)
       fail($sformatf("link 0: the %0d-byte chunk was not closed truncated at %0d bytes by a trailer alone (%0d such closes, last at %0d bytes)",
