@@ -266,3 +266,13 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 690,470
      - r14_top_global_route.rst
+   * - CI on a clean clone (2f845c1)
+     - both
+     - partition placement, mutants, coverage, early checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r15_mutant_survivors.rst

@@ -25,8 +25,8 @@ The RTL is frozen (see below). The partition runs from synthesis through scan, p
 | Hold buffers | under 10% of cell area | 1.50% partition, 4.21% top before routing, 2.05% in all | r12 (aef778d) |
 | Static IR drop, each rail, each level | 1.5% | partition 0.62% VDD, 0.60% VSS; top before routing 0.69%, 0.59% | r12 (aef778d) |
 | Busy latency | within 6 cycles | 5 cycles on and off | r08 (2ddc26e) |
-| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r12, CI (13ddbfd) |
-| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | r12, CI (13ddbfd) |
+| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r15, CI (2f845c1) |
+| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r15, CI (2f845c1) |
 | Coverage, lines and branches | 90% | 99.1% and 97.7% at the top, 98.8% and 97.3% in the partition | r12 (13ddbfd, aef778d) |
 | Scan shift through every chain | every chain | 5 partition chains, 25 top chains | r09, r12 |
 
@@ -43,7 +43,7 @@ The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a re
 
 ## Building and testing
 
-The test command is `make ci`. On a clean clone of 13ddbfd, `.ci/run` passed in 13 min 18 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. On a clean clone of 2f845c1, `.ci/run` passed in 12 min 21 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
