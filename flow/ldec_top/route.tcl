@@ -3,8 +3,9 @@ foreach corner {slow fast} {
   foreach view $blocks { read_liberty -corner $corner build/$view/${view}_$corner.lib }
 }
 
-# global route over the srams on Metal5
+# global route over the srams on Metal5, clock nets ahead of the rest
 set route_srams_as_covers 1
+set clock_nets_first 1
 
 # The north strip above the fourth partition carries every lane's bus east, and global routing left 28
 # overflows there with half of Metal3 held back. The strip has few cell pins, so Metal3 keeps 60%.
@@ -14,6 +15,12 @@ set_global_routing_layer_adjustment Metal3 0.4
 set antenna_cell sg13g2_antennanp
 set antenna_pin A
 set antenna_margin 30
+
+# No diodes at global route. The repair there routed its nets again among the others, and some then went
+# round the bank (0.91 pF on one register input), after the last electrical repair. Five rounds also put
+# five diodes on each clock-gate enable of the host output, 30 loads on one net. The rounds after detailed
+# routing see the real wires and leave the rest of the route in place.
+set antenna_iterations 0
 
 # fill, no decap
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
