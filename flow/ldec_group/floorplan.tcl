@@ -49,6 +49,13 @@ place_macro -macro_name [[lindex $srams 1] getName] -location [list $margin_x $u
 place_macro -macro_name [[lindex $srams 0] getName] -location [list $margin_x $lower_y] -orientation MX
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
+# Every net of the pair enters the channel at its east end, about 170 of them, which a 48 um channel
+# could not carry without detours round the pair. The middle of the channel is kept free of cells, so
+# that the added width is routing and cells stay beside the pins as before.
+set lane_bottom [expr {$lower_y + $sram_height + $sram_halo + 18}]
+set lane_top [expr {$upper_y - $sram_halo - 18}]
+create_blockage -region [list $margin_x $lane_bottom [expr {$margin_x + $sram_width + $sram_halo}] $lane_top]
+
 # pins: links south in link order, egress and test north beside the srams, ring west and east below them
 set column_west [expr {$margin_x + $sram_width + $sram_halo + 4}]
 set column_east [expr {$die_width - $margin_x - 4}]
@@ -63,7 +70,8 @@ place_pin_row {clk rst_n} north [expr {$centre - 6}] [expr {$centre + 6}] Metal4
 set north [concat out_valid out_last [bus out_data 64] [bus out_desc 24] out_ready busy_in [bus group_id 2] \
   scan_en test_mode [bus scan_in 5] [bus scan_out 5]]
 place_pin_row $north north $column_west $column_east Metal4
-set ring_top [expr {$lower_y - $sram_halo - 40}]
+# ring pins at a fixed height under the pair, where the top's views have them
+set ring_top [expr {$upper_y - $sram_height - 94}]
 set ring_bottom [expr {$ring_top - 60}]
 place_pin_row [concat ring_clk ring_rst_n [bus ring_in_data 8] ring_in_frame] west $ring_bottom $ring_top Metal3
 place_pin_row [concat [bus ring_out_data 8] ring_out_frame] east $ring_bottom $ring_top Metal3

@@ -10,7 +10,7 @@ set utilization 0.52
 set aspect [expr {1.3 / 0.9}]
 set core_margin 15.0
 set sram_halo 6.0
-set sram_channel 48.0
+set sram_channel 84.0
 
 # power grid
 set grid_layers {Metal5 TopMetal1}
