@@ -276,3 +276,13 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 
      - r15_mutant_survivors.rst
+   * - SRAM channel 84 um (bcbf889), sign-off
+     - ``ldec_group``
+     - GDS, sign-off
+     - +0.359
+     - 0
+     - +0.048
+     - 0
+     - 0
+     - 683,965
+     - r16_group_electrical_fix.rst
