@@ -6,7 +6,7 @@ The partition's two SRAMs stand at the north-west corner with their pins facing 
 Cause
 -----
 
-On the global-route database of f1a7021, 169 nets join a pin or cell in the channel to one outside it. The global router's gcells at the channel's east end (x = 712 um) held 103 tracks on each horizontal layer between the two SRAMs, and the router used 97 of them on Metal3 and 85 on Metal5. The first route needed 46 of its 50 extra iterations to remove overflow, and did so by sending nets round the pair. The guides of 11 nets ran east of the pair and also through the west margin, ``net12121`` (from ``hold12130`` to ``place9185``) among them.
+On the global-route database of f1a7021, 169 nets join a pin or cell in the channel to one outside it. The router's congestion map for the gcells at the channel's east end (x = 712 um), between the two SRAMs, gives a usage of 97 of 103 tracks on Metal3 and 85 of 103 on Metal5. The first route needed 46 of its 50 extra iterations to remove overflow, and did so by sending nets round the pair. The guides of 11 nets ran east of the pair and also through the west margin, ``net12121`` (from ``hold12130`` to ``place9185``) among them.
 
 The write-data and write-address registers of ``u_stitch`` are placed south of the lower SRAM (y = 780 to 960 um), so each of their nets must turn into the channel at one of its ends. With the east end full, the antenna repair at global route, which runs after the last electrical repair, routed its nets again round the pair. The repair's own report had listed no pin over a limit, and the stage's last report showed three:
 
@@ -16,7 +16,7 @@ The write-data and write-address registers of ``u_stitch`` are placed south of t
    place9185/A                             2.51    3.07   -0.56 (VIOLATED)
    hold12130/X                             0.30    0.41   -0.11 (VIOLATED)
 
-Moving the registers alone does not help, because every write bit must still cross the channel's east end, on one side of its register or the other. The detour follows from the width of that end.
+Moving the registers alone would not help, because every write bit must still cross into the channel, on one side of its register or the other. The detour follows from the width of that end.
 
 Fix
 ---
@@ -43,7 +43,7 @@ Results
    * - Nets routed round the pair (guides)
      - 11
      - 0
-   * - Tracks used at the channel's east end, Metal3 and Metal5
+   * - Track usage at the channel's east end, Metal3 and Metal5
      - 97 and 85 of 103 each
      - 162 and 106 of 188 each
    * - Pins over a limit after the antenna repair at global route
@@ -92,9 +92,17 @@ The worst setup path and the worst slew now share one net. ``_26364_`` (``sg13g2
      1  196.4083    2.4809    1.9862    8.7399 ^ _26364_/Y (sg13g2_nor2_1)
                     2.4841    0.0774    8.8174 ^ u_stitch.u_queue.g_entry[59].u_gate.u_cell/GATE (sg13g2_slgcp_1)
 
-At global route this net was estimated at 120 fF, and ``pb_read_address[3]`` (the worst capacitance, from a register south of the lower SRAM to the channel) at 150 fF. Extraction gives 63% and 91% more, and both nets stay under the repair's 40% margin at global route. They pass, but with 23 ps of slew and 12.8 fF of capacitance to spare. A wider margin at global route, or a repair step that works from the final route, would cover them. Neither was tried here.
+At global route this net was estimated at 120 fF, and ``pb_read_address[3]`` (the worst capacitance, from a register south of the lower SRAM to the channel) at 150 fF. Extraction gives 63% and 91% more, and both nets stay under the repair's 40% margin at global route. They pass, but with 23 ps of slew and 12.8 fF of capacitance to spare.
+
+A margin of 50% at global route was tried on the same clock-tree database (``repair_margin`` in ``flow/ldec_group/route.tcl``). The repair put in 85 buffers instead of 61, and the sign-off run, stopped once its timing checks had finished, gave:
+
+.. code-block:: text
+
+   place9175/X                           300.000000  319.991211  -19.991198 (VIOLATED)
+
+Setup slack was +0.347 ns. The margin stays at 40%. A repair step that works from the final route has still not been tried.
 
 Not run
 -------
 
-The top was not built again on the new views. The LEF is identical, and the Liberty views follow the new timing. The first sign-off of this layout failed only on the two pending rows that no longer had a miss under them, and on the record, where setup slack had moved from 0.621 ns to 0.359 ns. The rows were then removed, and the second run wrote the record again.
+``scripts/check_flow.tcl`` and ``scripts/check_floorplan.tcl`` pass on the placed partition (0 failures each, the channel measured at 84 um). The early sign-off, the project's own measurement scripts and CI were not run. The top was not built again on the new views. The LEF is identical, and the Liberty views follow the new timing. The first sign-off of this layout failed only on the two pending rows that no longer had a miss under them, and on the record, where setup slack had moved from 0.621 ns to 0.359 ns. The rows were then removed, and the second run wrote the record again.

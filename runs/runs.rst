@@ -286,3 +286,13 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 683,965
      - r16_group_electrical_fix.rst
+   * - Repair margin 50% at global route, withdrawn
+     - ``ldec_group``
+     - GDS, sign-off stopped after timing
+     - +0.347
+     - 0
+     - 
+     - 0
+     - 
+     - 684,401
+     - r16_group_electrical_fix.rst
