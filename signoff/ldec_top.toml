@@ -29,6 +29,13 @@ ports = ["scan_in*", "scan_out*"]
 reason = "scan chains are stitched after synthesis; the RTL ties scan_out low"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_group*.rst_n", "u_group*.ring_rst_n"]
+modes = ["func"]
+reason = "raw resets into the hardened partitions, each synchronised inside on its own clock by ldec_reset_sync, which the partition's own sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]

@@ -1,8 +1,3 @@
-# the stage reads the kit's libraries at each corner; the partition's views are added here
-foreach corner {slow fast} {
-  foreach view $blocks { read_liberty -corner $corner build/$view/${view}_$corner.lib }
-}
-
 # global route over the srams on Metal5, clock nets ahead of the rest
 set route_srams_as_covers 1
 set clock_nets_first 1
@@ -28,4 +23,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # repair on global-route parasitics; extraction gave up to 16% more capacitance than the estimate, and
 # the fast corner 35 ps less hold slack at the sram address pins
 set repair_margin 20
+
+# Setup margin at global route. A clock-gate enable in the bank met by +0.12 ns there and missed by 0.35 ns
+# after detailed routing, on its diodes and the longer routed net, once its clock's own shift is left out.
+set setup_margin 0.2
 set hold_margin 0.10

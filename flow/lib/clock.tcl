@@ -3,10 +3,7 @@ source flow/lib/clock_tree.tcl
 read_db $build/detail_place.odb
 
 # slow and fast in one session, so that every repair sees both
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-}
+read_corner_libraries {slow fast}
 read_constraints
 set_dont_use $dont_use
 routing_layers

@@ -1,10 +1,7 @@
 source flow/lib/init.tcl
 source flow/lib/clock_tree.tcl
 read_db $build/route.odb
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-}
+read_corner_libraries {slow fast}
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -21,6 +18,28 @@ foreach inst [$block getInsts] {
 
 write_db $build/final.odb
 write_def $build/final.def
+
+# The flow's own supply vias are technology vias, which the DEF names without defining, and the GDS then
+# leaves them out with only a warning. They are added to the DEF's via definitions.
+set definitions {}
+foreach via [[ord::get_db_tech] getVias] {
+  if {![string match ldec_* [$via getName]]} continue
+  set rects [lmap box [$via getBoxes] {
+    format "+ RECT %s ( %d %d ) ( %d %d )" [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]
+  lappend definitions "    - [$via getName] [join $rects " "] ;"
+}
+if {[llength $definitions]} {
+  set channel [open $build/final.def]
+  set text [read $channel]
+  close $channel
+  if {![regexp {\nVIAS (\d+) ;} $text -> count]} { error "final: no via definitions in final.def" }
+  set text [string map [list "\nVIAS $count ;" "\nVIAS [expr {$count + [llength $definitions]}] ;" \
+    "\nEND VIAS" "\n[join $definitions "\n"]\nEND VIAS"] $text]
+  set channel [open $build/final.def w]
+  puts -nonewline $channel $text
+  close $channel
+}
 
 extract_corners {slow fast}
 report_stage final

@@ -1,9 +1,6 @@
 source flow/lib/init.tcl
 read_db $build/clock.odb
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-}
+read_corner_libraries {slow fast}
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use
@@ -84,7 +81,7 @@ global_route -start_incremental
 detailed_placement {*}$displacement
 global_route -end_incremental
 estimate_parasitics -global_routing
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp {*}[expr {[info exists setup_margin] ? [list -setup_margin $setup_margin] : {}}]
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement {*}$displacement

@@ -10,6 +10,16 @@ proc read_libraries {{corner slow}} {
   foreach block $blocks { read_liberty build/$block/${block}_$corner.lib }
 }
 
+# the kit's and the partitions' views, each under its corner, for stages that repair at both
+proc read_corner_libraries {corners} {
+  global blocks
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
+    foreach block $blocks { read_liberty -corner $corner build/$block/${block}_$corner.lib }
+  }
+}
+
 proc read_netlist {} {
   global tech_lef cell_lef sram_lef blocks top build
   read_lef $tech_lef

@@ -1,9 +1,6 @@
 source flow/lib/init.tcl
 read_db $build/global_route.odb
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib [corner_libs $corner] { read_liberty -corner $corner $lib }
-}
+read_corner_libraries {slow fast}
 set ::clock_tree_built 1
 read_constraints
 routing_layers
