@@ -34,7 +34,12 @@ set link_inputs [get_ports {link_symbol[*] link_valid[*]}]
 set_input_delay {*}$core -max [expr {$shift ? 25.0 : 3.8}] $link_inputs
 set_input_delay {*}$core -min 0.0 $link_inputs
 set_output_delay {*}$core -max [expr {$shift ? 25.0 : 4.2}] [get_ports {link_busy[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {link_busy[*]}]
+
+# The top joins link_busy straight to its ports, with no row to hold a delay cell, and times it against
+# its own registers at its tree's insertion plus this partition's. The partition therefore holds the
+# output 0.4 ns past its own mean clock arrival: the routed top missed this hold by 0.35 ns at the slow
+# corner with no such margin.
+set_output_delay {*}$core -min -0.4 [get_ports {link_busy[*]}]
 
 # egress port and busy, north edge: top registers beyond a short route
 set north_inputs [get_ports {out_ready busy_in}]

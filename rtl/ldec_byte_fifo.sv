@@ -66,9 +66,15 @@ module ldec_byte_fifo #(
     end
   end
 
+  // before the first reset the state is random, so the check starts once a reset has been applied
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n)
+    reset_seen <= 1'b1;
+
   // the framer keeps one entry free for a close mark, so a write never meets a full fifo
   always @(posedge clk) begin
-    if (write)
+    if (reset_seen && rst_n && write)
       assert (count != COUNT_BITS'(BYTE_FIFO_DEPTH))
         else $error("ldec_byte_fifo: write to a full fifo");
   end

@@ -106,8 +106,14 @@ module ldec_commit_queue (
       unreserved <= unreserved - 7'(reserve_count) - 7'(unreserved_take) + 7'(pop && head_valid);
   end
 
+  // before the first reset the state is random, so the check starts once a reset has been applied
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n)
+    reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (array_push)
+    if (reset_seen && rst_n && array_push)
       assert (count != 7'(DEPTH))
         else $error("ldec_commit_queue: push into a full queue");
   end

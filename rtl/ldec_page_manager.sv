@@ -114,11 +114,17 @@ module ldec_page_manager (
     assign next_entry[i] = stored;
   end
 
+  // before the first reset the state is random, so the check starts once a reset has been applied
+  logic reset_seen = 1'b0;
+
+  always @(negedge rst_n)
+    reset_seen <= 1'b1;
+
   always @(posedge clk) begin
-    if (allocate)
+    if (reset_seen && rst_n && allocate)
       assert (count != 7'd0)
         else $error("ldec_page_manager: allocation from an empty free list");
-    if (release_valid)
+    if (reset_seen && rst_n && release_valid)
       assert (count != 7'd64)
         else $error("ldec_page_manager: release into a full free list");
   end
