@@ -20,9 +20,10 @@ set antenna_iterations 0
 # fill, no decap
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# repair on global-route parasitics; extraction gave up to 16% more capacitance than the estimate, and
-# the fast corner 35 ps less hold slack at the sram address pins
-set repair_margin 20
+# Repair on global-route parasitics. On the routed top, extraction and the detailed router's diodes left
+# clock-gate enables of the bank 19% over the slew limit and two buffers 24% over their capacitance
+# limit after a repair with 20% margin, and the fast corner had 35 ps less hold slack at the sram address pins.
+set repair_margin 35
 
 # Setup margin at global route. A clock-gate enable in the bank met by +0.12 ns there and missed by 0.35 ns
 # after detailed routing, on its diodes and the longer routed net, once its clock's own shift is left out.
