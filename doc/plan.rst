@@ -162,7 +162,7 @@ The clock targets are measured flat through both levels at both corners: inserti
 
 The skew budget adds up to 0.15 + 0.35 + 0.15 + 0.15 = 0.8 ns.
 
-The top's tree is built in four steps. A placed trunk of ``sg13g2_buf_16`` cells runs from the north-west ``clk`` pin along the north strip to a tap above the middle of the partition row. Beside the tap, one root drives a buffer above each pair of partitions, which reaches the two partition clock pins at equal distance. A second root feeds the top's own sinks in regions of about 460 um along the die, with the north strip and the two halves of the partition row apart, so that each half of a block-buffer channel is a region of its own. Each clock gate is cloned for every 64 of its registers before the tree builder makes the trees below the region roots. Delay cells ahead of the region roots then balance their latest sinks, the early sinks are trimmed to within 0.6 ns of the latest, and the partition pins are delayed last to the top's mean less P. The partition's tree is the tree builder's own, with a ``sg13g2_buf_16`` beside its clock pin and its early sinks trimmed to within 0.28 ns of the latest.
+The top's tree is built in four steps. A placed trunk of ``sg13g2_buf_16`` cells runs from the north-west ``clk`` pin along the north strip to a tap above the middle of the partition row. Beside the tap, one root drives a buffer above each pair of partitions, which reaches the two partition clock pins at equal distance. A second root feeds the top's own sinks in regions of about 460 um along the die, with the north strip and the two halves of the partition row apart, so that each half of a block-buffer channel is a region of its own. Each clock gate is cloned for every 64 of its registers before the tree builder makes the trees below the region roots. Delay cells ahead of the region roots then balance their latest sinks, the early sinks are trimmed to within 0.6 ns of the latest, and the partition pins are delayed last to the top's mean less P. The top's clock stage estimates its clock wires with Metal4's resistance and capacitance, since its feeders run about a millimetre each on Metal4 and Metal5 and the platform's clock value made the routed bank 0.5 ns earlier than estimated (runs/r17_top_route.rst). At global route the clock nets are routed before the other nets. The partition's tree is the tree builder's own, with a ``sg13g2_buf_16`` beside its clock pin and its early sinks trimmed to within 0.28 ns of the latest.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -172,7 +172,7 @@ At the slow corner the SRAM's clock-to-output is 6.6 ns of the 8.51 ns period. R
 Partition budgets
 -----------------
 
-The partition is timed on its own with port budgets that count from the mean clock arrival at its registers, the same reference as the top's port budgets. Every partition output comes straight from a flip-flop, and every input goes to a flip-flop through at most one gate level. Minimum delays are 0 ns on every port. Hold across the boundary is closed at the top against the partition's timing views and in flat timing.
+The partition is timed on its own with port budgets that count from the mean clock arrival at its registers, the same reference as the top's port budgets. Every partition output comes straight from a flip-flop, and every input goes to a flip-flop through at most one gate level. Minimum delays are 0 ns on every port but ``link_busy``. The top joins ``link_busy`` straight to its ports, with no row between the partition and the pin for a delay cell, so the partition holds it 0.4 ns past its mean clock arrival (a minimum output delay of -0.4 ns). The routed top missed this hold by 0.35 ns at the slow corner without that margin (runs/r17_top_route.rst). Other hold across the boundary is closed at the top against the partition's timing views and in flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -223,7 +223,7 @@ Floorplan
 
 The die is a rectangle of about 3:1 with the long side south. The four partitions stand along the south edge in R0, with channels of 40 um between them. The block buffer occupies the east end beside the host pins, and the top's logic lies in a north strip that carries the partition buses. The sizes follow from the first synthesis, and the outline is fixed at RTL freeze.
 
-Inside a partition, data flows north. The link units lie along the south edge in link order, the FIFOs and the stitching unit above them, the two SRAMs at the north with their read flip-flops at the pins and delay cells on their inputs, and the egress and the port pins on the north edge.
+Inside a partition, data flows north. The link units lie along the south edge in link order, the FIFOs and the stitching unit above them, the two SRAMs at the north-west with their pins facing an 84 um channel between them, whose middle 36 um holds no cells and carries the pair's nets to the channel's east end (runs/r16_group_electrical_fix.rst), their read flip-flops at the pins and delay cells on their inputs, and the egress and the port pins on the north edge.
 
 Outline
 ~~~~~~~
