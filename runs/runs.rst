@@ -296,3 +296,63 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 684,401
      - r16_group_electrical_fix.rst
+   * - Top, clock nets first, antenna repair at global route (bdb2360 before its last change)
+     - ``ldec_top``
+     - global route
+     - -1.254
+     - -2.08
+     - 
+     - 0
+     - 
+     - 708,540
+     - r17_top_route.rst
+   * - Top, antennas after detailed routing (bdb2360)
+     - ``ldec_top``
+     - final
+     - -0.747
+     - -3.51
+     - -0.05
+     - 0
+     - 0
+     - 709,530
+     - r17_top_route.rst
+   * - Sign-off of that top, separate checkout
+     - ``ldec_top``
+     - sign-off stopped in DRC
+     - -1.281
+     - 
+     - -0.252
+     - 0
+     - 
+     - 709,530
+     - r17_top_route.rst
+   * - Top, Metal4 clock wire estimate, no link_busy margin
+     - ``ldec_top``
+     - detailed route, stopped
+     - 
+     - 
+     - -0.721 (repair stopped)
+     - 0
+     - 
+     - 
+     - r17_top_route.rst
+   * - ``make signoff`` from a clean checkout (d6b70fe)
+     - ``ldec_group``
+     - sign-off, PASS
+     - +0.337
+     - 0
+     - +0.034
+     - 0
+     - 0
+     - 685,243
+     - r18_clean_signoff.rst
+   * - ``make signoff`` from a clean checkout (d6b70fe)
+     - ``ldec_top``
+     - sign-off, open
+     - -0.776
+     - -4.27
+     - -0.067
+     - 0
+     - 0
+     - 711,698
+     - r18_clean_signoff.rst

@@ -13,3 +13,17 @@ ldec_group,setup_slack_ns,0.358933
 ldec_group,synth_cells,24827
 ldec_group,timed_endpoints,34193
 ldec_group,wire_length_um,2.05814e+06
+ldec_top,bench_link_mbytes_per_s,2820
+ldec_top,cell_area_um2,711698
+ldec_top,core_area_um2,9.42257e+06
+ldec_top,die_area_um2,9.70497e+06
+ldec_top,excepted_endpoints,242
+ldec_top,exceptions,8
+ldec_top,hold_slack_ns,-0.067153
+ldec_top,max_delays_ns,8.5
+ldec_top,period_ns,8.51
+ldec_top,power_mw,129.886
+ldec_top,setup_slack_ns,-0.775886
+ldec_top,synth_cells,16008
+ldec_top,timed_endpoints,34597
+ldec_top,wire_length_um,3.53996e+06

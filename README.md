@@ -6,29 +6,33 @@ grudziadz-ldec is a 24-link 8b/10b front-end link decoder for a detector readout
 
 The routed partition: the two page-buffer SRAMs at the north-west under their Metal5 straps, the logic in the rest of the core, and the TopMetal1 supply straps over all of it.
 
+![ldec_top after routing](doc/images/ldec_top_routed.png)
+
+The routed top: the four partitions along the south edge, the block buffer's eight SRAMs at the east end, and the top's own cells and fill in the north strip, the gap and the channels.
+
 ## Status
 
-The RTL is frozen (see below). The partition runs from synthesis through scan, placement, clock tree, routing and GDS, and its full `signoff run` passes 27 checks, DRC, LVS and antennas among them. It misses only on slew and capacitance at a few hold cells whose nets go round the SRAM pair into the channel, which stand in signoff/pending (runs/r13_group_electrical.rst). The top is placed and clock-tree built, and its global routing now ends with no overflow (runs/r14_top_global_route.rst): the SRAM supply stacks are single small vias, and the SRAMs count as covers while the global router builds its grid, because the router otherwise blocks Metal5 over them. The repair after global route then found one clock feeder of the block buffer detoured by 4 mm, which puts its SRAMs 1.85 ns late, so the top has not yet gone on to detailed routing. The top is therefore neither routed nor signed off, and its flat figures below are placement estimates. Nothing is signed off yet.
+The RTL is frozen (see below). Both levels run from synthesis through scan, placement, clock tree, routing and GDS, and `make signoff` has run to the end from a clean checkout of d6b70fe (runs/r18_clean_signoff.rst). The partition is signed off: `SIGNOFF PASS ldec_group: 29 passed`, after its SRAM channel was widened to 84 um (runs/r16_group_electrical_fix.rst). The top is routed, and its sign-off passes 27 checks, DRC, LVS, antennas, gate-level simulation, crossings and IR drop among them, but the top is not signed off. Its misses stand in signoff/pending: slew, capacitance and setup on the cloned clock-gate enables that run through the bank, the link ports joined straight to the partitions with no buffer of the top's own, small hold misses at the partition boundary and the SRAM inputs, and the ring_clk tree's slew at typical (runs/r17_top_route.rst, runs/r18_clean_signoff.rst). Of the project's own measurements, flat timing, the flat skew at the slow corner and the partition's insertion P miss their targets, as the table shows.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r12 (aef778d) |
-| Partition size | about 16,000 cells | 24,809 logic cells at `BYTE_FIFO_DEPTH` = 8 | r12 (aef778d) |
-| Top's own logic | about 12,000 cells | 16,001 logic cells | r11 (aef778d) |
+| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r18 (d6b70fe) |
+| Partition size | about 16,000 cells | 24,854 logic cells at `BYTE_FIFO_DEPTH` = 8 | r18 (d6b70fe) |
+| Top's own logic | about 12,000 cells | 16,008 synthesized cells | r18 (d6b70fe) |
 | Setup slack after placement, partition and top | no worse than -0.43 ns | +0.27 ns and +0.42 ns | r10, r11 (aef778d) |
-| Setup and hold, sign-off, partition | no negative slack | +0.621 ns and +0.049 ns | r13 (f1a7021) |
-| Setup and hold, sign-off, top | no negative slack | not routed (open) | r14 |
-| Flat setup and hold through both levels | no negative slack | -1.277 ns and -0.143 ns, top on placement estimates (open) | r12 (aef778d) |
-| Flat clock insertion, slow corner | at most 5.1 ns | 4.87 ns, top on placement estimates | r12 (aef778d) |
-| Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.846 ns slow (open), 0.650 ns fast, top on placement estimates | r12 (aef778d) |
-| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 2.136 ns (open), 0.090 ns from the stated 2.046 ns | r12 (a7542cc) |
-| Hold buffers | under 10% of cell area | 1.50% partition, 4.21% top before routing, 2.05% in all | r12 (aef778d) |
-| Static IR drop, each rail, each level | 1.5% | partition 0.62% VDD, 0.60% VSS; top before routing 0.69%, 0.59% | r12 (aef778d) |
-| Busy latency | within 6 cycles | 5 cycles on and off | r08 (2ddc26e) |
-| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r15, CI (2f845c1) |
-| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r15, CI (2f845c1) |
-| Coverage, lines and branches | 90% | 99.1% and 97.7% at the top, 98.8% and 97.3% in the partition | r12 (13ddbfd, aef778d) |
-| Scan shift through every chain | every chain | 5 partition chains, 25 top chains | r09, r12 |
+| Setup and hold, sign-off, partition | no negative slack | +0.337 ns and +0.034 ns, SIGNOFF PASS | r18 (d6b70fe) |
+| Setup and hold, sign-off, top | no negative slack | -0.776 ns and -0.067 ns (open) | r18 (d6b70fe) |
+| Flat setup and hold through both levels | no negative slack | -0.918 ns and -0.095 ns slow, -0.057 ns fast (open) | r18 (d6b70fe) |
+| Flat clock insertion, slow corner | at most 5.1 ns | 4.517 ns | r18 (d6b70fe) |
+| Flat core-domain skew, SRAMs included | at most 0.8 ns | 1.030 ns slow (open), 0.515 ns fast | r18 (d6b70fe) |
+| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 2.179 ns (open), 0.092 ns from the stated 2.087 ns | r18 (d6b70fe) |
+| Hold buffers | under 10% of cell area | 1.40% partition, 6.44% top, 2.44% in all | r18 (d6b70fe) |
+| Static IR drop, each rail, each level | 1.5% | partition 0.67% VDD, 0.37% VSS; top 1.12% VDD, 0.88% VSS | r18 (d6b70fe) |
+| Busy latency | within 6 cycles | 5 cycles on and off | r18 (d6b70fe) |
+| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r15, CI (77386b8) |
+| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r15, CI (77386b8) |
+| Coverage, lines and branches | 90% | 99.1% and 97.7% at the top, 98.8% and 97.3% in the partition | CI (77386b8), r18 (d6b70fe) |
+| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r18 (d6b70fe) |
 
 ## RTL freeze
 
@@ -43,7 +47,7 @@ The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a re
 
 ## Building and testing
 
-The test command is `make ci`. On a clean clone of 2f845c1, `.ci/run` passed in 12 min 21 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. On a clean clone of 77386b8, with an empty HOME, `.ci/run` passed in 22 min 41 s at a lowered priority beside a full sign-off run; on a quiet machine it took 12 min 21 s (2f845c1). The commits after 77386b8 change only documents, records, pictures and the pending list. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
