@@ -62,7 +62,7 @@ The top's sign-off passed lock, design, size, placement, structure, antenna, cro
    * - clocks
      - clock slew 208.5 ps at typical at 17 ``ring_clk`` sinks (limit 150 ps)
 
-Each stands in signoff/pending with its figure. The enables belong to the clock gates that the top's clock stage clones every 64 registers, and their nets run about 1 mm through the bank's channels, where they extract well above the global router's estimate. The link ports lie under the partitions, which stand at the core's south edge, so a buffer of the top's own needs a strip of rows between them, which moves the frozen outline. The hold repair at global route stopped when it met an endpoint that it could not mend without a setup miss, and it judges the top's clock on the router's estimate, which is 0.3 to 0.6 ns later than extraction for the long feeders.
+Each stands in signoff/pending with its figure. With those rows, ``signoff run signoff/ldec_top.toml --only lock,parasitics,corners,slack,clocks,electrical`` on the same layout gives OPEN for slack, clocks and electrical. The enables belong to the clock gates that the top's clock stage clones every 64 registers, and their nets run about 1 mm through the bank's channels, where they extract well above the global router's estimate. The link ports lie under the partitions, which stand at the core's south edge, so a buffer of the top's own needs a strip of rows between them, which moves the frozen outline. The hold repair at global route stopped when it met an endpoint that it could not mend without a setup miss, and it judges the top's clock on the router's estimate, which is 0.3 to 0.6 ns later than extraction for the long feeders.
 
 The record check had no row for the top yet. A run with ``--record`` and ``--only`` on the checks that give the main figures wrote the top's 14 figures to runs/signoff.csv afterwards, so that the next run compares them.
 

@@ -36,7 +36,7 @@ The RTL is frozen (see below). Both levels run from synthesis through scan, plac
 
 ## RTL freeze
 
-The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a report, a review or a failing test. The outline that the starting utilization of 52% in the partitions gives is derived in doc/plan.rst (Outline):
+The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: 37e4015 starts the clocked checks of the byte FIFO, the commit queue and the page manager after the first reset, because the top's gate-level simulation at sign-off starts the partitions' RTL from random state and the FIFO's check fired at the first clock edge in every test. The checks are simulation-only and leave no register in the netlists. The outline that the starting utilization of 52% in the partitions gives is derived in doc/plan.rst (Outline):
 
 | Item | Size (um) | Area (um2) | Place (um) |
 |---|---|---|---|
