@@ -29,8 +29,8 @@ The RTL is frozen (see below). Both levels run from synthesis through scan, plac
 | Hold buffers | under 10% of cell area | 1.40% partition, 6.44% top, 2.44% in all | r18 (d6b70fe) |
 | Static IR drop, each rail, each level | 1.5% | partition 0.67% VDD, 0.37% VSS; top 1.12% VDD, 0.88% VSS | r18 (d6b70fe) |
 | Busy latency | within 6 cycles | 5 cycles on and off | r18 (d6b70fe) |
-| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r15, CI (77386b8) |
-| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r15, CI (77386b8) |
+| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r15, CI (77386b8, 12e5bc5) |
+| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r15, CI (77386b8, 12e5bc5) |
 | Coverage, lines and branches | 90% | 99.1% and 97.7% at the top, 98.8% and 97.3% in the partition | CI (77386b8), r18 (d6b70fe) |
 | Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r18 (d6b70fe) |
 
@@ -47,7 +47,7 @@ The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a re
 
 ## Building and testing
 
-The test command is `make ci`. On a clean clone of 77386b8, with an empty HOME, `.ci/run` passed in 22 min 41 s at a lowered priority beside a full sign-off run; on a quiet machine it took 12 min 21 s (2f845c1). The commits after 77386b8 change only documents, records, pictures and the pending list. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. On a clean clone of 12e5bc5, with an empty HOME, `.ci/run` passed in 14 min 45 s on a quiet machine (12 min 21 s on 2f845c1). The commits after 12e5bc5 change only documents and the pending list. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
