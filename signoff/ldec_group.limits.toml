@@ -31,3 +31,7 @@ name = ["clk", "ring_clk"]
 modes = ["shift"]
 period_ns = 50.0                 # scan shift at 20 MHz
 uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 1035.36 x 1485.54 um
+max = 1538100

@@ -84,3 +84,7 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_link_mbytes_per_s"   # 24 links at 1.0 Gb/s
 min = 2400
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 5692.80 x 1704.78 um
+max = 9705000
