@@ -111,7 +111,15 @@ if {$level eq "ldec_top"} {
   foreach partition $partitions {
     if {![string match "*$index*" [$partition getName]]} { fail "[$partition getName] stands in place $index from the west" }
     if {[$partition getOrient] ne "R0"} { fail "[$partition getName] is [$partition getOrient], not R0" }
-    if {[[$partition getBBox] yMin] != [$core yMin]} { fail "[$partition getName] is not on the south edge of the core" }
+    set strip [um [expr {[[$partition getBBox] yMin] - [$core yMin]}]]
+    if {abs($strip - $link_strip) > 0.01} { fail "[$partition getName] stands $strip um above the core's south edge, not $link_strip" }
+    set rows 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box yMax] <= [[$partition getBBox] yMin] && [$row_box xMin] < [[$partition getBBox] xMax] &&
+          [[$partition getBBox] xMin] < [$row_box xMax]} { incr rows }
+    }
+    if {$rows < 2} { fail "[$partition getName] has $rows rows south of it for the link port buffers, not 2" }
     if {$previous ne ""} {
       set gap [um [expr {[[$partition getBBox] xMin] - [[$previous getBBox] xMax]}]]
       if {$gap > 40.0} { fail "channel west of [$partition getName] is $gap um, above 40" }

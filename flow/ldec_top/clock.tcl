@@ -23,6 +23,11 @@ set trunk_height 20.0
 set clock_regions 12
 set delay_step 0.09
 
+# ring_clk loads this far from their leaf get a buffer of their own
+set ring_leaf_reach 150.0
+set ring_leaf_diameter 60.0
+set ring_leaf_buffer sg13g2_buf_8
+
 # registers behind one clock gate, at most
 set gate_fanout 64
 
@@ -136,7 +141,7 @@ proc build_clock_tree {} {
   global blocks trunk_buffer trunk_step trunk_height delay_buffer
   global cts_root_buffer cts_buffers cts_cluster_size cts_cluster_diameter cts_buffer_distance
   global cts_macro_cluster_size cts_macro_cluster_diameter max_fanout place_displacement clock_regions delay_step
-  global clock_spread clock_trim_step clock_trim_buffer gate_fanout
+  global clock_spread clock_trim_step clock_trim_buffer gate_fanout ring_leaf_reach ring_leaf_diameter ring_leaf_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm clk] getNet]
@@ -241,7 +246,8 @@ proc build_clock_tree {} {
 
   # The own sinks by region: twelve columns along the die, and in each the north strip, the upper and the
   # lower half of the partition row apart, so that a region of the bank is one channel half. Each region
-  # root stands amid its sinks, fed from the own root along the strip and then south. The feeders of the
+  # root stands amid its sinks, fed from the own root along the strip and then straight south. A last hop
+  # that turned the corner into the gap west of the bank was routed 4.5 mm round the fourth partition. The feeders of the
   # regions near the tap are short, and delay cells make up the difference.
   set core [$block getCoreArea]
   set width [expr {double([$core dx]) / $clock_regions}]
@@ -268,9 +274,9 @@ proc build_clock_tree {} {
     set x [expr {$tap_x + 8.0}]
     set y $strip_y
     set step 0
-    while {abs($centre_x - $x) > $trunk_step || abs($centre_y - $y) > $trunk_step} {
-      if {abs($centre_x - $x) > $trunk_step} {
-        set x [expr {$x + ($centre_x > $x ? $trunk_step : -$trunk_step)}]
+    while {abs($centre_x - $x) > 1.0 || abs($centre_y - $y) > $trunk_step} {
+      if {abs($centre_x - $x) > 1.0} {
+        set x [expr {$x + max(-$trunk_step, min($trunk_step, $centre_x - $x))}]
       } else {
         set y [expr {$y + ($centre_y > $y ? $trunk_step : -$trunk_step)}]
       }
@@ -297,6 +303,7 @@ proc build_clock_tree {} {
     -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load -apply_ndr none
   split_clock_fanout $max_fanout $cts_root_buffer
+  localize_clock_leaves ring_clk $ring_leaf_reach $ring_leaf_diameter $ring_leaf_buffer
   detailed_placement -max_displacement $place_displacement
   estimate_parasitics -placement
   clock_figures clock_built {slow}
@@ -358,6 +365,66 @@ proc build_clock_tree {} {
   puts "clock: $::clock_delays delay cells"
   block_diodes
   detailed_placement -max_displacement $place_displacement
+}
+
+# The builder hangs the ring port registers at the west edge on leaves amid the ring registers in the north
+# strip, up to 1.3 mm away, and their clock pins saw 208 ps of slew at typical against 150. Loads farther
+# than reach from their leaf driver get a buffer of their own amid each group of them.
+proc localize_clock_leaves {port reach diameter buffer} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$reach * $dbu}]
+  set diameter [expr {$diameter * $dbu}]
+  set nets [list [[$block findBTerm $port] getNet]]
+  set inserted 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver ""
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+        continue
+      }
+      if {$driver eq "" || [[$inst getMaster] isBlock]} continue
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend far [list $x $y $iterm] }
+    }
+    set far [lsort -integer -index 1 [lsort -integer -index 0 $far]]
+    while {[llength $far]} {
+      lassign [lindex $far 0] first_x first_y
+      set group {}
+      set rest {}
+      foreach load $far {
+        lassign $load x y
+        if {[llength $group] < 8 && abs($x - $first_x) + abs($y - $first_y) <= $diameter} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 0]}]
+        set sum_y [expr {$sum_y + [lindex $load 1]}]
+      }
+      set name clock_leaf_[incr inserted]_$port
+      insert_buffer -buffer_cell $buffer -load_pins [lmap load $group { get_pins [pin_name [lindex $load 2]] }] \
+        -buffer_name $name -net_name ${name}_net \
+        -location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+    }
+  }
+  puts "clock: $inserted leaf buffers beside far $port loads"
 }
 
 # The partition's abstract carries no antenna area, so a net across its edge can break the ratio while the

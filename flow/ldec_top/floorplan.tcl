@@ -30,22 +30,25 @@ set turned_height [um [[[lindex $srams 0] getMaster] getWidth]]
 set bank_width [expr {4 * $turned_width + 2 * $sram_channel + 2 * $sram_halo}]
 set bank_height [expr {2 * $turned_height + 2 * $sram_halo}]
 
-# core: partitions along the south edge, the bank at the east end, the top's cells in the north strip
+# core: partitions along the south edge above the link strip, the bank at the east end, the top's cells in
+# the north strip
 set row_width [expr {$partition_west_room + 4 * $partition_width + 3 * $partition_channel + $bank_gap}]
 set core_width [expr {ceil(($row_width + $bank_width + $bank_east_column) / 0.48) * 0.48}]
 set free_area [expr {$bank_gap * $partition_height + $bank_east_column * $bank_height + 2 * $sram_channel * $bank_height}]
 set strip [expr {max($north_strip_min, ($cell_area / $utilization - $free_area) / $core_width)}]
-set core_height [expr {ceil(max($partition_height + $strip, $bank_height + $north_strip_min) / 3.78) * 3.78}]
+set core_height [expr {ceil(max($link_strip + $partition_height + $strip, $bank_height + $north_strip_min) / 3.78) * 3.78}]
 set margin_x [expr {round($core_margin / 0.48) * 0.48}]
 set margin_y [expr {round($core_margin / 3.78) * 3.78}]
+set margin_south [expr {round($core_margin_south / 3.78) * 3.78}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_height [expr {$core_height + $margin_y + $margin_south}]
+set row_y [expr {$margin_south + $link_strip}]
 puts [format "floorplan: cells %.0f um2, north strip %.1f um, die %.2f x %.2f um, aspect %.2f" \
-  $cell_area [expr {$core_height - $partition_height}] $die_width $die_height [expr {$die_width / $die_height}]]
+  $cell_area [expr {$core_height - $link_strip - $partition_height}] $die_width $die_height [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -core_area [list $margin_x $margin_south [expr {$margin_x + $core_width}] [expr {$margin_south + $core_height}]]
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -58,7 +61,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set index 0
 foreach partition $partitions {
   set x [expr {round(($margin_x + $partition_west_room + $index * ($partition_width + $partition_channel)) / 0.48) * 0.48}]
-  place_macro -macro_name [$partition getName] -location [list $x $margin_y] -orientation R0
+  place_macro -macro_name [$partition getName] -location [list $x $row_y] -orientation R0
   incr index
 }
 
@@ -73,7 +76,7 @@ foreach memory $srams {
   set column [expr {$index % 4}]
   set row [expr {$index / 4}]
   set x [expr {round([lindex $column_x $column] / 0.48) * 0.48}]
-  set y [expr {$margin_y + $row * ($turned_height + 2 * $sram_halo)}]
+  set y [expr {$margin_south + $row * ($turned_height + 2 * $sram_halo)}]
   $memory setOrient [expr {$column % 2 ? "R270" : "R90"}]
   $memory setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $memory setPlacementStatus FIRM
@@ -90,30 +93,11 @@ foreach inst [concat $partitions $srams] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# The link pins lie under the partitions, whose own buffers stand beside their pins 19 um away, so the
-# nets from those ports reach the partitions unbuffered. A buffer at the top's pin has no row within reach.
-set direct 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set loads [$net getITerms]
-  if {![llength $loads]} continue
-  set to_partitions 1
-  foreach iterm $loads {
-    if {[[[$iterm getInst] getMaster] getName] ni $blocks} { set to_partitions 0 }
-  }
-  if {$to_partitions && [regexp {^link_} [$bterm getName]]} {
-    $net setDoNotTouch 1
-    incr direct
-  }
-}
-puts "floorplan: $direct link ports joined straight to the partitions"
-
 # The channels between partitions carry their buses north and hold no cells. Logic placed there sat up to
 # 3 mm from the rest of its unit.
 set core_box [$block getCoreArea]
 foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
-  odb::dbBlockage_create $block [[$west getBBox] xMax] [$core_box yMin] [[$east getBBox] xMin] \
+  odb::dbBlockage_create $block [[$west getBBox] xMax] [[$west getBBox] yMin] [[$east getBBox] xMin] \
     [expr {[[$west getBBox] yMax] + $halo}]
 }
 
@@ -135,7 +119,7 @@ foreach partition $partitions {
   incr index
 }
 place_pin_row [concat host_ready host_valid host_last [bus host_data 256]] east $margin_y [expr {$margin_y + $bank_height}] Metal3
-set ring_centre [expr {$margin_y + $partition_height / 2}]
+set ring_centre [expr {$row_y + $partition_height / 2}]
 place_pin_row [concat ring_clk ring_rst_n [bus ring_in_data 8] ring_in_frame [bus ring_out_data 8] ring_out_frame] \
   west [expr {$ring_centre - 60}] [expr {$ring_centre + 60}] Metal3
 

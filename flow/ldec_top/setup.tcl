@@ -10,6 +10,12 @@ set keep_registers {u_core_reset.stage* u_east_reset.stage* u_busy_control.busy_
 # floorplan
 set utilization 0.50
 set core_margin 20.0
+
+# The link ports' buffers and diodes stand in rows between the south pins and the partitions, which with
+# the partitions' 10 um halo leaves two whole rows. The south margin gives up 15 um of its 19 um for them,
+# and the north strip the rest.
+set core_margin_south 3.78
+set link_strip 18.90
 set partition_channel 39.84
 set partition_west_room 60.0
 set bank_gap 120.0
@@ -21,8 +27,8 @@ set sram_halo 10.0
 set sram_channel 96.0
 # The strip carries every partition's bus east over the partitions, which block Metal1 to Metal5: 477
 # nets cross it between the third and fourth partition. At 120 um its horizontal tracks, less the
-# global router's reserve, held 389 of them.
-set north_strip_min 180.0
+# global router's reserve, held 389 of them, so 176 um leave about a fifth spare.
+set north_strip_min 176.0
 
 # power grid
 set grid_layers {TopMetal1 TopMetal2}

@@ -190,9 +190,45 @@ proc report_hold {stage} {
   tee -file $build/reports/$stage.txt -append -quiet {report_checks -path_delay min -group_path_count 5 -format end}
 }
 
+# the tie cell behind a net, through any buffers that repair put on a shared tie's long net
+proc tie_driver {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return $driver }
+    if {![string match sg13g2_buf_* $master]} { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# a buffer left without loads, and the buffers ahead of it that it leaves without loads
+proc remove_unloaded_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other } else { incr loads }
+    }
+    if {$loads || [llength [$net getBTerms]] || $driver eq ""} return
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # An sram pin tied through a long wire breaks the pin's slew limit (1.3 ns against 0.38 on a bit-mask pin),
 # and ties shared in placement order can sit on the far side of the sram. Every tied sram pin gets a tie of
-# its own beside the pin, and a tie left without loads is removed.
+# its own beside the pin, and a tie left without loads is removed. A shared tie whose net repair had
+# already buffered left three mask pins of one block-buffer sram on a 1 mm net behind a buffer, so ties
+# are found through buffers too.
 proc split_sram_ties {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -203,19 +239,15 @@ proc split_sram_ties {limit} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-      set tie ""
+      set tie [tie_driver $net]
+      if {$tie eq ""} continue
       set loads 0
       foreach other [$net getITerms] {
-        if {[$other isOutputSignal]} {
-          if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { set tie $other }
-        } else {
-          incr loads
-        }
+        if {![$other isOutputSignal]} { incr loads }
       }
-      if {$tie eq ""} continue
       set box [$iterm getBBox]
       lassign [[$tie getInst] getLocation] x y
-      if {$loads <= $limit && abs($x - [$box xMin]) + abs($y - [$box yMin]) <= $reach} continue
+      if {[$tie getNet] eq $net && $loads <= $limit && abs($x - [$box xMin]) + abs($y - [$box yMin]) <= $reach} continue
       set master [[$tie getInst] getMaster]
       set name "[[$tie getInst] getName]_[incr moved]"
       set cell [odb::dbInst_create $block $master $name]
@@ -225,7 +257,9 @@ proc split_sram_ties {limit} {
       $iterm connect $cell_net
       $cell setLocation [$box xMin] [$box yMin]
       $cell setPlacementStatus PLACED
-      if {$loads == 1} {
+      if {[$tie getNet] ne $net} {
+        remove_unloaded_buffers $net
+      } elseif {$loads == 1} {
         odb::dbInst_destroy [$tie getInst]
         odb::dbNet_destroy $net
       }
