@@ -15,7 +15,7 @@ library := flow/lib/paths.tcl flow/lib/init.tcl
 openroad = LEVEL=$* THREADS=$(THREADS) openroad -exit -no_init $(2) flow/lib/$(1).tcl > build/$*/$(1).log 2>&1 \
   || { tail -20 build/$*/$(1).log; exit 1; }
 
-.PHONY: all flow-ci early images test-model bench mutants fourstate model ci signoff FORCE
+.PHONY: all flow-ci early images test-model bench mutants fourstate model ci signoff handoff-check FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -108,13 +108,31 @@ route-%: build/%/final.odb ;
 gds-%: build/%/final.gds ;
 abstract-ldec_group: build/ldec_group/ldec_group.lef ;
 
-# hand-off views of a routed level: GDS, LEF, Liberty for each corner (one a session), netlist, SPEF and SDC
-handoff-%: build/%/final.odb build/%/final.gds
-	LEVEL=$* openroad -exit -no_init flow/lib/handoff.tcl > build/$*/handoff.log 2>&1 || { tail -20 build/$*/handoff.log; exit 1; }
-	$(foreach corner,$(CORNERS),LEVEL=$* CORNER=$(corner) VIEWS_FROM=final openroad -exit -no_init flow/lib/abstract.tcl \
-	  > build/$*/handoff_$(corner).log 2>&1 || { tail -20 build/$*/handoff_$(corner).log; exit 1; };)
-	cp build/$*/final.gds build/$*/handoff/$*.gds
-	cp build/$*/$*.lef $(foreach corner,$(CORNERS),build/$*/$*_$(corner).lib) build/$*/handoff/
+# hand-off views of a routed level from its final database, each corner and mode in a session of its own;
+# the top's timing views take the partition's from its hand-off
+handoff_views := slow/func typ/func fast/func typ/shift
+handoff_scripts := flow/lib/handoff.tcl flow/lib/handoff_view.tcl scripts/handoff/manifest.tcl constraints/shift_resets.sdc
+
+build/handoff/%/manifest.toml: build/%/final.odb build/%/final.gds constraints/%.sdc $(handoff_scripts)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	LEVEL=$* THREADS=$(THREADS) openroad -exit -no_init flow/lib/handoff.tcl > build/$*/handoff.log 2>&1 \
+	  || { tail -20 build/$*/handoff.log; exit 1; }
+	$(foreach view,$(handoff_views),LEVEL=$* THREADS=$(THREADS) CORNER=$(patsubst %/,%,$(dir $(view))) SIGNOFF_MODE=$(notdir $(view)) \
+	  openroad -exit -no_init flow/lib/handoff_view.tcl > build/$*/handoff_$(subst /,_,$(view)).log 2>&1 \
+	  || { tail -20 build/$*/handoff_$(subst /,_,$(view)).log; exit 1; };)
+	cp build/$*/final.gds $(@D)/$*.gds
+	tclsh scripts/handoff/manifest.tcl $*
+
+build/handoff/ldec_top/manifest.toml: build/handoff/ldec_group/manifest.toml
+
+handoff-%: build/handoff/%/manifest.toml ;
+
+# the top's hand-off views loaded as chip integration loads them, one path timed at each corner
+handoff-check: build/handoff/ldec_top/manifest.toml
+	HANDOFF_DIR=build/handoff/ldec_top openroad -exit -no_init scripts/handoff/load_check.tcl > build/handoff/load_check.log 2>&1 \
+	  || { tail -20 build/handoff/load_check.log; exit 1; }
+	cat build/handoff/load_check.txt
 
 check-%: build/%/detail_place.odb
 	LEVEL=$* openroad -exit -no_init scripts/check_floorplan.tcl
@@ -138,7 +156,8 @@ layout_lefs = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)
 layout_gds = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds $(if $(filter ldec_top,$(1)),build/ldec_group/final.gds)
 
-images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
+images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png doc/images/$(level)_units.png) \
+  doc/images/ldec_top_clock.png
 
 doc/images/%_placed.png: build/%/detail_place.odb flow/lib/layout_image.py
 	@mkdir -p $(@D)
@@ -147,6 +166,15 @@ doc/images/%_placed.png: build/%/detail_place.odb flow/lib/layout_image.py
 doc/images/%_routed.png: build/%/final.odb flow/lib/layout_image.py
 	@mkdir -p $(@D)
 	$(PYTHON) flow/lib/layout_image.py build/$*/final.def $@ $(call layout_lefs,$*)
+
+# cells coloured by unit, and the top's clk tree from its pin, from the routed DEF
+doc/images/%_units.png: build/%/final.odb flow/lib/unit_image.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/lib/unit_image.py units build/$*/final.def $@ $(call layout_lefs,$*)
+
+doc/images/ldec_top_clock.png: build/ldec_top/final.odb flow/lib/unit_image.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/lib/unit_image.py clock build/ldec_top/final.def $@ $(call layout_lefs,ldec_top)
 
 # function: reference model tests, the testbench and the project's own reset simulation
 test-model:
@@ -182,6 +210,7 @@ signoff: build/ldec_group/final.gds build/ldec_top/final.gds
 	signoff run signoff/ldec_group.toml -j $(SIGNOFF_CORES) --out build/signoff/ldec_group || status=1; \
 	signoff run signoff/ldec_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ldec_top || status=1; \
 	$(MAKE) fourstate scan-flush measure || status=1; \
+	$(MAKE) handoff-ldec_group handoff-ldec_top handoff-check || status=1; \
 	exit $$status
 
 -include scripts/measure.mk

@@ -1,7 +1,7 @@
 grudziadz-ldec integration notes
 ================================
 
-grudziadz-ldec is delivered as a hard block, ``ldec_top``, with its GDS, LEF, Liberty views for the slow, typical and fast corners, its netlist, SPEF and SDC. The ports and registers are specified in the interface document. These notes cover what the chip around the block must provide.
+grudziadz-ldec is delivered as a hard block, ``ldec_top``, with its GDS, LEF, Liberty views and SPEF for the slow, typical and fast corners, its netlist, and an SDC for each mode. The ports and registers are specified in the interface document. These notes cover what the chip around the block must provide.
 
 Placement and pins
 ------------------
@@ -37,6 +37,17 @@ Port timing
      - minimum delay 0 ns
 
 Inputs are sized for a driver no weaker than ``sg13g2_buf_4``, and outputs drive up to 20 fF.
+
+Hand-off views
+--------------
+
+``make handoff-ldec_top`` writes the views to build/handoff/ldec_top, with a manifest.toml that lists each file with its corner or mode and the commit that made it. The partition's own views, which the top's netlist and timing views refer to, go to build/handoff/ldec_group. ``make handoff-check`` loads the top's LEF and Liberty views as the chip does and times one output and one input arc at each corner.
+
+The kit has one extraction rule set, so the three SPEF files hold one extraction, with capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. The Liberty views are timing models of the functional mode and count from the clock at the block's ``clk`` pin, so their arcs include the block's own insertion. Note the following when they are read:
+
+- The chip's clock must be propagated at the block's pin. With an ideal clock, OpenSTA takes the macro's clock tree path off every arc, and with several corners loaded it takes the first corner's value at each of them.
+- The ``max_clock_tree_path`` of ``clk`` ends at the partitions' clock pins and leaves out their own trees. The insertion to balance to is the one in the clock report (build/measure/clock_report.txt), which at the slow corner runs from 3.488 ns to the earliest register to 4.517 ns to the latest on the layout of d6b70fe (runs/r21_handoff.rst).
+- The SRAM's fast view is characterized at -55 C, and the cells' at -40 C.
 
 Link sources
 ------------

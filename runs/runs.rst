@@ -356,3 +356,13 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 711,698
      - r18_clean_signoff.rst
+   * - Hand-off views and load check on the databases of r18
+     - both
+     - hand-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r21_handoff.rst

@@ -54,7 +54,7 @@ measure-flat: measure-netlists
 	done; \
 	exit $$status
 
-# clock arrival flat and in the partition alone
+# clock arrival flat and in the partition alone, and the clock report from the flat figures
 measure-clocks: measure-netlists
 	@status=0; \
 	for corner in slow fast; do \
@@ -63,6 +63,8 @@ measure-clocks: measure-netlists
 	  MEASURE_SCOPE=partition SIGNOFF_MODE=func MEASURE_CORNER=$$corner \
 	    $(call session,clocks_partition_$$corner) sta -no_init -exit scripts/measure/clocks.tcl || status=1; \
 	done; \
+	$(measure_env) tclsh scripts/measure/clock_report.tcl > $(MEASURE_DIR)/clock_report.log 2>&1 \
+	  || { tail -5 $(MEASURE_DIR)/clock_report.log; status=1; }; \
 	exit $$status
 
 measure-hold:

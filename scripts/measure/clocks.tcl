@@ -81,6 +81,17 @@ if {$scope eq "partition"} {
   lassign [stats [dict values $pin_times]] mean earliest latest
   lappend figures [format "flat %s partition clock pins T_ns mean %.3f spread %.3f" $corner $mean [expr {$latest - $earliest}]]
 
+  # the block buffer holds its srams and no flop, so its insertion is that of their clock pins
+  foreach level [dict keys $srams] {
+    set times {}
+    foreach entry [dict get $srams $level] {
+      if {$level ne "top" || [string match u_block_buffer.* [lindex $entry 0]]} { lappend times [lindex $entry 1] }
+    }
+    lassign [stats $times] mean earliest latest count
+    lappend figures [format "flat %s %s sram pins mean_ns %.3f earliest_ns %.3f latest_ns %.3f count %d" \
+      $corner [expr {$level eq "top" ? "u_block_buffer" : $level}] $mean $earliest $latest $count]
+  }
+
   dict for {level entries} $srams {
     foreach entry $entries {
       lassign $entry name time
@@ -92,6 +103,20 @@ if {$scope eq "partition"} {
   lappend figures [format "flat %s clk sinks %d earliest_ns %.3f latest_ns %.3f" $corner $count $earliest $latest]
   judge "flat $corner clk skew, srams included," [expr {$latest - $earliest}] 0.8
   judge "flat $corner largest insertion" $latest 5.1
+
+  # the register ring's own tree, asynchronous to clk
+  if {![dict exists $latencies ring_clk]} { error "measure: ring_clk reaches no register" }
+  set ring {}
+  dict for {pin corners} [dict get $latencies ring_clk] {
+    set level [expr {[regexp {^(u_group[0-3])/} [get_full_name $pin] -> partition] ? $partition : "top"}]
+    dict lappend ring $level [in_ns $corners]
+    dict lappend ring all [in_ns $corners]
+  }
+  foreach level [concat $partitions top all] {
+    lassign [stats [dict get $ring $level]] mean earliest latest count
+    lappend figures [format "flat %s ring_clk %s flops mean_ns %.3f earliest_ns %.3f latest_ns %.3f skew_ns %.3f count %d" \
+      $corner $level $mean $earliest $latest [expr {$latest - $earliest}] $count]
+  }
   if {$::env(TOP_PARASITICS) eq "placement"} { lappend figures "flat $corner top_parasitics placement_estimate" }
 }
 

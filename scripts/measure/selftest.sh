@@ -50,6 +50,10 @@ expect_failure clocks_partition_stated "against the stated 9.000 ns" \
   env MEASURE_SCOPE=partition SIGNOFF_MODE=func MEASURE_CORNER=slow MEASURE_REPORT=$dir/partition.txt \
   GROUP_CLOCK_FIGURES=$dir/stated.clock sta -no_init -exit scripts/measure/clocks.tcl
 
+# the clock report without the flat measurements it is made from
+expect_failure clock_report_no_figures "clocks_flat_slow.txt is missing" \
+  env MEASURE_WORK=$dir tclsh scripts/measure/clock_report.tcl
+
 # no top database
 expect_failure hold_no_database "database '' is missing" \
   env TOP_ODB= MEASURE_REPORT=$dir/hold.txt openroad -exit -no_init scripts/measure/hold.tcl

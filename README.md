@@ -56,17 +56,18 @@ The test command is `make ci`. On a clean clone of 12e5bc5, with an empty HOME, 
 | `make place-ldec_group`, `make place-ldec_top` | synthesis, scan, floorplan, power grid and placement of a level |
 | `make gds-ldec_group`, `make gds-ldec_top` | a level through clock tree, routing and GDS |
 | `make abstract-ldec_group` | the partition's LEF and its Liberty views, one corner a session |
-| `make signoff` | both levels to GDS, `signoff run` on each in full, then the own measurements below |
-| `make handoff-ldec_top` | the hand-off views of a routed level: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC |
+| `make signoff` | both levels to GDS, `signoff run` on each in full, the own measurements below, then the hand-off views and their load check |
+| `make handoff-ldec_group`, `make handoff-ldec_top` | a routed level's hand-off views in build/handoff: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode and a manifest |
+| `make handoff-check` | the top's LEF and Liberty views loaded as chip integration loads them, one output and one input arc timed at each corner |
 | `make early` | sign-off's early checks on the placed partition and the top's netlist |
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make scan-flush` | a pattern shifted through every chain of both routed levels, against each chain's traced length |
 | `make measure` | flat timing, the clock report, hold-buffer area, utilization, IR drop per rail and busy latency |
 | `make measure-selftest`, `make scan-selftest` | each own check run on a bad input, which it must fail |
 | `make model` | the page manager's Murphi models (needs rumur; not in CI) |
-| `make images` | the layout pictures in doc/images |
+| `make images` | the layout pictures in doc/images: placed and routed levels, cells coloured by unit, the top's clock tree |
 
-The targets that sign-off does not judge are measured on the routed levels by `make measure`, which writes its figures to build/measure and fails if any target is missed: `measure-flat` (setup and hold through both levels in both modes at the slow and fast corners), `measure-clocks` (flat insertion and skew, and the partition's insertion alone), `measure-hold`, `measure-util`, `measure-ir` (static drop per rail and level) and `measure-busy`. The method is in runs/r08_measurements.rst.
+The targets that sign-off does not judge are measured on the routed levels by `make measure`, which writes its figures to build/measure and fails if any target is missed: `measure-flat` (setup and hold through both levels in both modes at the slow and fast corners), `measure-clocks` (flat insertion and skew, the partition's insertion alone, and the clock report build/measure/clock_report.txt), `measure-hold`, `measure-util`, `measure-ir` (static drop per rail and level) and `measure-busy`. The method is in runs/r08_measurements.rst.
 
 Tools: the installed `signoff` command is the project's sign-off, and the project writes none of its checks. The flow uses OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout's Python module and the IHP SG13G2 kit under `$PDK_ROOT`. `pytest` runs the reference model's tests.
 
