@@ -1,7 +1,7 @@
 Hand-off views, the integration load check and the clock report
 ================================================================
 
-The hand-off views of both levels were built from the routed databases of the clean ``make signoff`` of d6b70fe (r18), with ``make handoff-ldec_group handoff-ldec_top handoff-check THREADS=4``. The same databases, with that run's sign-off extraction, gave the clock report through ``make measure-clocks``, and the pictures in doc/images came from their DEF files through ``make images``. No level was placed or routed again.
+The hand-off views of both levels were built from the routed databases of the clean ``make signoff`` of d6b70fe (r18), with ``make handoff-ldec_group handoff-ldec_top handoff-check THREADS=4`` on a clean checkout of 0de7d20, in 2 min 46 s. The same databases, with that run's sign-off extraction, gave the clock report through ``make measure-clocks``, and the pictures in doc/images came from their DEF files through ``make images``. No level was placed or routed again.
 
 Hand-off views
 --------------
@@ -33,7 +33,7 @@ Each level's views go to build/handoff/LEVEL with a manifest.toml that lists eve
      - func, shift
      - ``write_sdc`` after reading constraints/LEVEL.sdc (and constraints/shift_resets.sdc in shift) on the built tree
 
-The kit has one extraction rule set. The three SPEF files therefore hold one extraction, and slow and fast differ from typical only in ``*C_UNIT`` (1.12 and 0.88 pF), which is how sign-off scales capacitance at those corners. The written SDC holds the port delays resolved against the register that lies nearest the mean clock arrival, and the reasons for its exceptions stand in constraints/.
+The kit has one extraction rule set. The three SPEF files therefore hold one extraction, and slow and fast differ from typical only in ``*C_UNIT`` (1.12 and 0.88 pF), which is how sign-off scales capacitance at those corners. At both levels each hand-off SPEF equals sign-off's file of the same corner in r18 apart from the date line. The written SDC holds the port delays resolved against the register that lies nearest the mean clock arrival, and the reasons for its exceptions stand in constraints/.
 
 The top's Liberty views take the partition as its own hand-off Liberty. Both levels' sessions check that every driver with a load is annotated; the only drivers without parasitics are the 64 unused SRAM read outputs of each partition, which have no load.
 
@@ -103,7 +103,7 @@ The kit's SRAM ``RM_IHPSG13_2P_512x32_c2_bm_bist`` has Liberty views at three co
 Clock report
 ------------
 
-``make measure-clocks`` now also writes build/measure/clock_report.txt from the flat measurement at the slow and fast corners. It reads sign-off's extraction of r18 (/var/cache/ldec/cleanbuild/signoff) and the netlists written from the databases of that run. An excerpt:
+``make measure-clocks`` now also writes build/measure/clock_report.txt from the flat measurement at the slow and fast corners. It was run at 0de7d20 on the databases of r18, with sign-off's extraction of that run and netlists written afresh from the databases. An excerpt:
 
 .. code-block:: text
 
