@@ -48,6 +48,36 @@ foreach {check side} {setup max hold min} {
     lappend figures [format "flat %s %s %s %s: %d violating, worst %.3f ns" $mode $corner $check $kind {*}[dict get $kinds $kind]]
   }
 }
+
+# worst path through each port group of the partitions, against the partition's budgets
+set port_groups {
+  link_inputs {link_symbol[*] link_valid[*]}
+  link_busy {link_busy[*]}
+  egress {out_valid out_last out_data[*] out_desc[*]}
+  north_inputs {out_ready busy_in}
+  ring_inputs {ring_in_data[*] ring_in_frame}
+  ring_outputs {ring_out_data[*] ring_out_frame}
+  scan_inputs {scan_in[*]}
+  scan_outputs {scan_out[*]}
+  resets {rst_n ring_rst_n}
+}
+foreach {group ports} $port_groups {
+  set pins {}
+  foreach partition $partitions {
+    foreach port $ports { lappend pins {*}[get_pins $partition/$port] }
+  }
+  foreach {check side} {setup max hold min} {
+    set path_ends [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $path_ends]} {
+      lappend figures [format "flat %s %s boundary %s %s: no path" $mode $corner $group $check]
+      continue
+    }
+    set path_end [lindex $path_ends 0]
+    lappend figures [format "flat %s %s boundary %s %s %.3f ns, %s to %s" $mode $corner $group $check \
+      [expr {[$path_end slack] * 1e9}] [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]]
+  }
+}
+
 if {$::env(TOP_PARASITICS) eq "placement"} {
   lappend figures "flat $mode $corner top_parasitics placement_estimate"
 }
