@@ -1,59 +1,261 @@
 grudziadz-ldec integration notes
 ================================
 
-grudziadz-ldec is delivered as a hard block, ``ldec_top``, with its GDS, LEF, Liberty views for the slow, typical and fast corners, its netlist, SPEF and SDC. The ports and registers are specified in the interface document. These notes cover what the chip around the block must provide.
+grudziadz-ldec is delivered as one hard block, ``ldec_top``, a rectangle of 5692.80 x 1704.78 um with its long side south. It holds the four link-group partitions ``u_group0`` to ``u_group3`` along the south edge, the block buffer at the east end and the top's own logic in a north strip. The ports and registers are specified in the interface document. These notes give what the chip around the block must provide and what it can rely on. The block is not signed off yet, and the open items at the end say where it falls short.
 
-Placement and pins
-------------------
+Hand-off views
+--------------
 
-The block is a rectangle of about 3:1 with its long side south. The link inputs and ``link_busy`` outputs lie on the south edge, group by group from west to east, in link order, facing the deserializers. The host port lies on the east edge, the ring ports on the west edge, and ``clk``, ``rst_n`` and the scan ports on the north edge. The ``clk`` pin is within 100 um of the north-west corner, where the chip's clock source sits.
-
-Signals route on Metal1 to Metal5 inside the block. The block's power grid is on TopMetal1 and TopMetal2, and its supply pins are on TopMetal2. The chip's grid must reach them with enough straps to keep the chip's share of the static drop within its budget. The block itself uses 1.5% of the supply in its partitions and 1.5% at its top level.
-
-Clocks and resets
------------------
-
-``clk`` is 117.5 MHz and ``ring_clk`` 40 MHz, asynchronous to each other. In scan shift both run at 20 MHz. The block builds its own clock trees. Its port timing counts from the mean arrival of ``clk`` at its registers, which the Liberty views include.
-
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and each must be held low for at least four ``ring_clk`` periods (100 ns). The block synchronises both internally, so they may come straight from the chip's reset controller. Either may be asserted alone: a core reset leaves the ring running, and a ring reset leaves data flowing.
-
-Port timing
------------
+``make handoff-ldec_top`` writes the views of the routed top to build/handoff/ldec_top/.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget outside the block
-   * - ``link_symbol``, ``link_valid``
-     - input delay up to 3.4 ns
-   * - ``link_busy``
-     - output delay up to 3.8 ns
-   * - ``host_*``
-     - input and output delay up to 3.8 ns
-   * - ``ring_*``
-     - half the ring period
-   * - every input
-     - minimum delay 0 ns
+   * - File
+     - Content
+   * - ``ldec_top.gds``
+     - Layout of the whole block, the partitions and SRAMs included.
+   * - ``ldec_top.lef``
+     - Abstract: outline, signal and supply pins, obstructions.
+   * - ``ldec_top_slow.lib``, ``ldec_top_typ.lib``, ``ldec_top_fast.lib``
+     - Timing models, one corner each. Setup, hold and clock-to-output count from the clock pins, the block's insertion included.
+   * - ``ldec_top.v``
+     - Netlist of the top, with the partitions as instances of ``ldec_group``, whose own views are in build/handoff/ldec_group/.
+   * - ``ldec_top_slow.spef``, ``ldec_top_typ.spef``, ``ldec_top_fast.spef``
+     - Extracted parasitics of the top at each corner.
+   * - ``ldec_top_func.sdc``, ``ldec_top_shift.sdc``
+     - Constraints of each mode, as the block is timed.
 
-Inputs are sized for a driver no weaker than ``sg13g2_buf_4``, and outputs drive up to 20 fF.
-
-Link sources
-------------
-
-A deserializer delivers ten line bits a cycle with ``link_valid``, bit 0 first, at any symbol offset. A source should finish its current chunk and then send idle commas while ``link_busy`` is high. A source that ignores busy causes truncated or lost chunks, which the block reports in the trailers and counters, never corrupted ones.
-
-Host
+Pins
 ----
 
-The host takes 256-bit rows with ``host_valid`` and ``host_ready``. A block is 32 rows, the last marked with ``host_last``. While the host is stalled, the block buffer fills, and at the busy threshold the block raises ``link_busy`` on every link. The host parses each block backwards from its last word, as the interface document describes.
+Every pin lies on the die edge. Pins are 0.2 x 1.0 um on Metal4 on the north and south edges and 1.0 x 0.2 um on Metal3 on the west and east edges. Positions are the pin centres in the final DEF of run r18 (d6b70fe), in um from the south-west corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Layer
+     - Place and pitch
+   * - North
+     - ``clk``, ``rst_n``
+     - Metal4
+     - x = 47.52 and 62.40
+   * - North
+     - ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``scan_in[24]``, ``scan_out[0]`` to ``scan_out[24]``
+     - Metal4
+     - x = 116.64 to 2820.00, about 53 um apart
+   * - South
+     - For link j: ``link_symbol[10j]`` to ``link_symbol[10j+9]``, ``link_valid[j]``, ``link_busy[j]``, links 0 to 23 from west to east
+     - Metal4
+     - x = 102.24 to 4319.04. Each pin lies directly below the partition pin that it feeds, twelve pins a link at 13.92 or 14.40 um, links 167.52 um apart within a partition and 237.60 um between partitions.
+   * - East
+     - ``host_ready``, ``host_valid``, ``host_last``, ``host_data[0]`` to ``host_data[255]``
+     - Metal3
+     - y = 21.42 to 1407.00, about 5.4 um apart
+   * - West
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[0]`` to ``[7]``, ``ring_in_frame``, ``ring_out_data[0]`` to ``[7]``, ``ring_out_frame``
+     - Metal3
+     - y = 704.76 to 818.58, 5.88 or 6.30 um apart
+
+Signals route on Metal2 to Metal5 inside the block, and its grid uses TopMetal1 and TopMetal2. The abstract blocks every layer that the block uses over its whole outline, so chip routes pass round the block and reach each pin from outside the edge. Every output is driven by an ``sg13g2_buf_1`` beside its pin, and every input enters a buffer or delay cell beside its pin. The link ports are the exception: they join the partitions' own buffers about 20 um inside the edge, with no cell of the top between.
+
+Clocks
+------
+
+``clk`` enters at the north-west pin, where the chip's clock source sits, and runs as a placed trunk along the north strip to a tap above the middle of the partition row. From there a balanced split reaches the four partition clock pins, and a tree of regions feeds the top's own flip-flops and SRAMs, delayed to arrive with the partitions' flip-flops. ``ring_clk`` has its own small tree from the west pin. The block is timed with no source latency at its clock pins and with an ``sg13g2_buf_4`` driving each of them.
+
+.. list-table:: Clock arrival from the pin, run r18 (d6b70fe)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``, mean at the top's registers
+     - 3.903 ns
+     - 2.512 ns
+     - 1.725 ns
+   * - ``clk`` at the partition clock pins (T)
+     - 1.874 ns
+     - 
+     - 0.851 ns
+   * - ``clk``, latest sink, flat
+     - 4.517 ns
+     - 
+     - 2.028 ns
+   * - ``clk``, flat skew with the SRAMs
+     - 1.030 ns
+     - 
+     - 0.515 ns
+   * - ``ring_clk``, mean at the top's registers
+     - 1.900 ns
+     - 1.198 ns
+     - 0.810 ns
+
+The port budgets count from the mean arrival at the top's registers, so the chip sees each port's timing shifted by that arrival, as the Liberty views give it. The latest sink meets the specification's 5.1 ns at the slow corner, and the skew is open there.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply, temperature
+     - Parasitics
+     - Checks
+   * - ``slow_1p08V_125C``
+     - 1.08 V, 125 C
+     - maximum RC
+     - setup and hold
+   * - ``typ_1p20V_25C``
+     - 1.20 V, 25 C
+     - nominal
+     - clock slew, power, IR drop
+   * - ``fast_1p32V_m40C``
+     - 1.32 V, -40 C
+     - minimum RC
+     - hold
+
+OCV is 5% early and late, and uncertainty is 0.25 ns for setup and 0.05 ns for hold on both clocks. The SRAM's fast view is characterised at -55 C. In ``func``, ``clk`` runs at 8.51 ns and ``ring_clk`` at 25 ns, asynchronous to each other, with ``scan_en`` and ``test_mode`` at 0. In ``shift`` both clocks run at 50 ns with ``scan_en`` and ``test_mode`` at 1 and both resets high. Crossings between the clocks pass two-flop synchronisers or held handshake registers and are bounded at 8.5 ns.
+
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+     - Minimum
+     - Worst slack in r18 (setup slow, hold fast)
+   * - ``link_symbol``, ``link_valid``
+     - ``clk``
+     - 3.4 ns
+     - 25 ns
+     - 0 ns
+     - +2.651 ns, -0.044 ns (flat)
+   * - ``link_busy``
+     - ``clk``
+     - 3.8 ns
+     - 25 ns
+     - 0 ns
+     - +1.895 ns, +0.650 ns (flat)
+   * - ``host_ready``
+     - ``clk``
+     - 3.8 ns
+     - 25 ns
+     - 0 ns
+     - +0.863 ns, +0.476 ns
+   * - ``host_data``, ``host_valid``, ``host_last``
+     - ``clk``
+     - 3.8 ns
+     - 25 ns
+     - 0 ns
+     - +2.108 ns, +0.164 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 12.5 ns
+     - 25 ns
+     - 0 ns
+     - +10.292 ns, +0.062 ns
+   * - ``scan_in``, ``scan_out`` of the ``clk`` chains
+     - ``clk``
+     - 4.25 ns
+     - 25 ns
+     - 0 ns
+     - -0.237 ns (flat), +0.127 ns
+   * - ``scan_in``, ``scan_out`` of chains 4, 9, 14, 19 and 24
+     - ``ring_clk``
+     - 12.5 ns
+     - 25 ns
+     - 0 ns
+     - +10.639 ns, +0.183 ns
+   * - ``rst_n``, ``ring_rst_n``
+     - asynchronous
+     - at most 8.5 ns to the first synchroniser stage
+     - held high
+     - 
+     - +0.834 ns (flat)
+
+Each input is timed with an ``sg13g2_buf_4`` driving it and each output with a load of 20 fF. The slacks come from the top's sign-off in r18, which times the partitions by their views, and from flat timing through both levels where the path crosses a partition (marked flat).
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Either must be held low for at least four ``ring_clk`` periods (100 ns, about twelve ``clk`` cycles), and they may be asserted and released alone or together, in any order. Each level synchronises both resets on their own clocks, so they may come straight from the chip's reset controller, and the levels may leave reset a cycle apart, which the ports tolerate because no port accepts or offers a transfer while the logic behind it is in reset. The ring master must not start a frame within three ``ring_clk`` cycles of the release of ``ring_rst_n``. What each reset clears is specified in the interface document (Clocks and resets). In scan shift both resets are held high, and ``test_mode`` hands the raw resets to the flip-flops.
+
+Scan
+----
+
+The block has 25 chains, each between ``scan_in[n]`` and ``scan_out[n]``, shifted at 20 MHz with ``scan_en`` and ``test_mode`` at 1. Chains never cross a level: the top's scan ports reach the partitions' chains directly. The lengths below were traced through the routed netlists of r18 and shifted through in simulation (``make scan-flush``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Clock
+     - Flip-flops
+   * - 0, 1, 2, 3
+     - top
+     - ``clk``
+     - 1,574, 1,575, 1,574, 1,575
+   * - 4
+     - top
+     - ``ring_clk``
+     - 144
+   * - 5k + 5 to 5k + 8
+     - ``u_group`` k
+     - ``clk``
+     - 1,623, 1,624, 1,623, 1,624
+   * - 5k + 9
+     - ``u_group`` k
+     - ``ring_clk``
+     - 119
+
+A full load takes 1,624 shift cycles.
 
 Register ring
 -------------
 
-The ring master sends seven-byte frames on ``ring_in_*`` and waits for each to return on ``ring_out_*`` before sending the next. It must not send a frame within three ``ring_clk`` cycles of the release of ``ring_rst_n``. A frame returns within 200 ``ring_clk`` cycles.
+The ring runs on ``ring_clk`` from ``ring_in`` at the west edge through the top's node (node 0), then east through the nodes of groups 0 to 3 (nodes 1 to 4), each hop across a channel between partitions, and back west through the top to ``ring_out``. The master sends seven-byte frames and waits for each to come back before it sends the next. A frame returns within 200 ``ring_clk`` cycles of its last byte at ``ring_in``.
 
-Test
-----
+Power
+-----
 
-``scan_en`` and ``test_mode`` must be 0 in functional mode. In scan shift both are 1, and the 25 chains shift on ``clk`` (chains 0 to 3 and 5k + 5 to 5k + 8) or ``ring_clk`` (chains 4 and 5k + 9).
+The supply pins are full-width TopMetal2 straps, 2.2 um wide: 22 for VDD at y = 70.30 + 75.6 k um and 22 for VSS at y = 32.50 + 75.6 k um, k from 0 to 21. The chip's grid must join every strap. The specification's static drop of 3% per rail is taken up inside the block, 1.5% in the partitions and 1.5% in the top, measured from these pins as ideal supplies, so the drop in the chip's grid ahead of the pins is the chip's own and comes on top. In r18 the partition dropped 0.674% on VDD and 0.374% on VSS, and the top 1.117% and 0.875% (``make measure``, power of 326.5 mW at the typical corner), so the block's two levels together stay under 1.8% on either rail. The ``workload`` run draws 129.9 mW at the typical corner, with each partition at 22.5 mW.
+
+Open items
+----------
+
+The figures are those of ``make signoff`` on d6b70fe (runs/r18_clean_signoff.rst), and each stands in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Slew inside the top
+     - 15 pins over at the slow corner, worst 3.201 ns against 2.507 ns at a cloned clock-gate enable, and one SRAM's mask pins 0.829 ns against 0.476 ns at typical
+   * - Capacitance inside the top
+     - 8 pins over at the slow corner, worst 734.0 fF against 600 fF
+   * - Link ports without a buffer of the top's own
+     - 288 ports joined straight to the partitions' pins
+   * - Setup at the top's sign-off
+     - -0.776 ns at 7 clock-gate enables of the block buffer
+   * - Hold at the top's sign-off
+     - -0.067 ns at the fast corner from ``u_group0`` into a lane slice, -0.032 ns at the slow corner into an SRAM data pin, -0.020 ns at ``scan_out[7]`` at the fast corner
+   * - ``ring_clk`` slew at the clock pins
+     - 208.5 ps against 150 ps at typical, 17 sinks
+   * - Flat setup
+     - -0.918 ns at the slow corner, at the same enables, and -0.237 ns from ``u_group3`` to ``scan_out[21]``
+   * - Flat hold
+     - -0.095 ns at the slow corner, -0.057 ns at the fast corner (45 endpoints, 8 of them from the link inputs into the partitions)
+   * - Flat skew, slow corner
+     - 1.030 ns against 0.8 ns
+   * - Partition insertion P, slow corner
+     - 2.179 ns against 2.0 ns
+
+The Liberty views are not yet compared with the block's extracted timing. Those of the partition in r18 place its outputs 0.8 to 1.1 ns earlier at the slow corner than the partition's own extracted timing, and its clock insertion at about half of P (doc/budgets.rst), and the top's views are written the same way. The top's sign-off hold misses at the partition boundary are not seen flat: the paths from ``u_group0`` into the lane slice hold +0.308 ns and the partitions' scan outputs +0.418 ns at the fast corner. Until the views are compared, the block's port figures should be taken from the SDC and the flat timing above.

@@ -172,51 +172,7 @@ At the slow corner the SRAM's clock-to-output is 6.6 ns of the 8.51 ns period. R
 Partition budgets
 -----------------
 
-The partition is timed on its own with port budgets that count from the mean clock arrival at its registers, the same reference as the top's port budgets. Every partition output comes straight from a flip-flop, and every input goes to a flip-flop through at most one gate level. Minimum delays are 0 ns on every port but ``link_busy``. The top joins ``link_busy`` straight to its ports, with no row between the partition and the pin for a delay cell, so the partition holds it 0.4 ns past its mean clock arrival (a minimum output delay of -0.4 ns). The routed top missed this hold by 0.35 ns at the slow corner without that margin (runs/r17_top_route.rst). Other hold across the boundary is closed at the top against the partition's timing views and in flat timing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - ``func``
-     - ``shift``
-     - Derivation
-   * - ``link_symbol``, ``link_valid`` (in)
-     - ``clk``
-     - 3.8 ns
-     - 25 ns
-     - The top's 3.4 ns, plus 0.4 ns for the input buffer beside the top pin and the short route to the partition pin directly above it.
-   * - ``link_busy`` (out)
-     - ``clk``
-     - 4.2 ns
-     - 25 ns
-     - The top's 3.8 ns, plus 0.4 ns for the same buffer and route.
-   * - ``out_*`` (out)
-     - ``clk``
-     - 4.0 ns
-     - 25 ns
-     - Flip-flop to flip-flop into the top's register slice at the north edge. The partition needs about 0.8 ns and the top about 0.7 ns of the 8.26 ns left after uncertainty.
-   * - ``out_ready``, ``busy_in``, ``group_id`` (in)
-     - ``clk``
-     - 4.0 ns
-     - 25 ns
-     - From the top's slice and busy repeater registers in the north strip, which keep 4.0 ns for clock-to-output and a buffered route.
-   * - ``ring_in_*`` (in), ``ring_out_*`` (out)
-     - ``ring_clk``
-     - 12.5 ns
-     - 25 ns
-     - Half the ring period, as at the top. Ring hops are flip-flop to flip-flop across a 40 um channel.
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - ``clk``, ``ring_clk``
-     - half the period
-     - 25 ns
-     - ``scan_en`` and ``test_mode`` are held by case analysis in each mode.
-   * - ``rst_n``, ``ring_rst_n``
-     - asynchronous
-     - 8.5 ns
-     - 8.5 ns
-     - Bounded by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+The partition is timed on its own with port budgets that count from the mean clock arrival at its registers, the same reference as the top's port budgets. The budgets of every port group in both modes, the clock insertion, SRAM lead, IR share, pins and keep-outs that the partition owes the top, their derivations and the runs that confirm them are given in doc/budgets.rst.
 
 Floorplan
 ---------

@@ -66,7 +66,7 @@ The test command is `make ci`. On a clean clone of 12e5bc5, with an empty HOME, 
 | `make model` | the page manager's Murphi models (needs rumur; not in CI) |
 | `make images` | the layout pictures in doc/images |
 
-The targets that sign-off does not judge are measured on the routed levels by `make measure`, which writes its figures to build/measure and fails if any target is missed: `measure-flat` (setup and hold through both levels in both modes at the slow and fast corners), `measure-clocks` (flat insertion and skew, and the partition's insertion alone), `measure-hold`, `measure-util`, `measure-ir` (static drop per rail and level) and `measure-busy`. The method is in runs/r08_measurements.rst.
+The targets that sign-off does not judge are measured on the routed levels by `make measure`, which writes its figures to build/measure and fails if any target is missed: `measure-flat` (setup and hold through both levels in both modes at the slow and fast corners, and the worst path through each port group of the partitions), `measure-clocks` (flat insertion and skew, and the partition's insertion alone), `measure-hold`, `measure-util`, `measure-ir` (static drop per rail and level) and `measure-busy`. The method is in runs/r08_measurements.rst.
 
 Tools: the installed `signoff` command is the project's sign-off, and the project writes none of its checks. The flow uses OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout's Python module and the IHP SG13G2 kit under `$PDK_ROOT`. `pytest` runs the reference model's tests.
 
@@ -82,5 +82,5 @@ Tools: the installed `signoff` command is the project's sign-off, and the projec
 | flow/ | the Tcl flow library and the setup, floorplan, clock, route and ECO files of each level |
 | scripts/ | flow and floorplan checks, the scan-shift and measurement scripts |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
-| doc/ | the plan, the interface specification, the design review and the integration notes |
+| doc/ | the plan, the interface specification, the partition budgets, the design review and the integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
