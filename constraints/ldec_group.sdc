@@ -61,11 +61,11 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_frame}]
 
 # scan, half the period of the chain's clock
 set core_scan [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core -max [expr {$shift ? 25.0 : 4.25}] $core_scan
+set_input_delay {*}$core -max [expr {$shift ? 25.0 : 4.255}] $core_scan
 set_input_delay {*}$core -min 0.0 $core_scan
 set_input_delay {*}$ring -max [expr {$shift ? 25.0 : 12.5}] [get_ports {scan_in[4]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[4]}]
-set_output_delay {*}$core -max [expr {$shift ? 25.0 : 4.25}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -max [expr {$shift ? 25.0 : 4.255}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_output_delay {*}$ring -max [expr {$shift ? 25.0 : 12.5}] [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[4]}]

@@ -20,8 +20,10 @@ set_timing_derate -late 1.05
 # scan_en and test_mode are held by the tester: low in functional mode, high in scan shift
 set_case_analysis $shift [get_ports {scan_en test_mode}]
 
-# drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# drivers and loads; timing views are written without drivers, which would count twice in the chip
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 set core [at_mean_arrival clk]
@@ -61,9 +63,9 @@ for {set chain 0} {$chain < 25} {incr chain} {
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
   }
 }
-set_input_delay {*}$core -max [expr {$shift ? 25.0 : 4.25}] $core_scan_in
+set_input_delay {*}$core -max [expr {$shift ? 25.0 : 4.255}] $core_scan_in
 set_input_delay {*}$core -min 0.0 $core_scan_in
-set_output_delay {*}$core -max [expr {$shift ? 25.0 : 4.25}] $core_scan_out
+set_output_delay {*}$core -max [expr {$shift ? 25.0 : 4.255}] $core_scan_out
 set_output_delay {*}$core -min 0.0 $core_scan_out
 set_input_delay {*}$ring -max [expr {$shift ? 25.0 : 12.5}] $ring_scan_in
 set_input_delay {*}$ring -min 0.0 $ring_scan_in

@@ -8,8 +8,10 @@ read_db $build/final.odb
 foreach lib [corner_libs $corner] { read_liberty $lib }
 foreach block $blocks { read_liberty build/handoff/$block/${block}_$corner.lib }
 
-# the mode's constraints on the corner's parasitics, each corner in a session of its own
+# the mode's constraints on the corner's parasitics, each corner in a session of its own; a timing view is
+# written without the input drivers, which the level above would count a second time
 set ::clock_tree_built 1
+if {$mode eq "func"} { set ::timing_views 1 }
 read_constraints
 if {$mode eq "shift"} { read_sdc constraints/shift_resets.sdc }
 read_spef $handoff/${top}_$corner.spef
@@ -36,5 +38,8 @@ if {$mode eq "func"} {
   write_timing_model -library_name ${top}_$corner -cell_name $top $handoff/${top}_$corner.lib
 }
 if {$corner eq "typ"} {
+  unset -nocomplain ::timing_views
+  read_constraints
+  if {$mode eq "shift"} { read_sdc constraints/shift_resets.sdc }
   write_sdc -no_timestamp $handoff/${top}_$mode.sdc
 }
