@@ -74,7 +74,7 @@
       "+test=timeouts",
       "+test=long_chunks",
       "+test=ring",
-      "+test=resets",
+      "+test=resets +verilator+rand+reset+2",
       "+test=reset_ring_access",
       "+test=reset_core_access"
     ]

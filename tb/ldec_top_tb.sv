@@ -1166,8 +1166,16 @@ module ldec_top_tb;
   endfunction
 
   // core reset clears the data path and the counters
-  always @(negedge rst_n)
+  longint blocks_at_reset;
+  longint stalls_at_reset;
+  int     good_at_reset [LINKS];
+
+  always @(negedge rst_n) begin
     scoreboard_reset();
+    blocks_at_reset = blocks_received;
+    stalls_at_reset = host_stall_cycles;
+    good_at_reset = delivered_good;
+  end
 
   // assertion acts at once on the outputs
   always @(negedge rst_n) begin
@@ -1341,12 +1349,16 @@ module ldec_top_tb;
 
   task automatic check_top_counters();
     logic [31:0] result;
+    longint      blocks;
+    longint      stalls;
+    blocks = blocks_received - blocks_at_reset;
+    stalls = host_stall_cycles - stalls_at_reset;
     ring_read(0, 8'h04, result);
-    if (result != (blocks_received > 65535 ? 65535 : blocks_received))
-      fail($sformatf("BLOCKS reads %0d, %0d blocks were received", result, blocks_received));
+    if (result != (blocks > 65535 ? 65535 : blocks))
+      fail($sformatf("BLOCKS reads %0d, %0d blocks were received since the core reset", result, blocks));
     ring_read(0, 8'h05, result);
-    if (result != (host_stall_cycles > 65535 ? 65535 : host_stall_cycles))
-      fail($sformatf("HOST_STALLS reads %0d, %0d stall cycles were seen", result, host_stall_cycles));
+    if (result != (stalls > 65535 ? 65535 : stalls))
+      fail($sformatf("HOST_STALLS reads %0d, %0d stall cycles were seen since the core reset", result, stalls));
   endtask
 
   // once traffic has drained: no block in use, every page free and every link locked
@@ -1387,25 +1399,42 @@ module ldec_top_tb;
       traffic_on[link] = on;
   endtask
 
-  // the resets are first released long enough for each level's synchronised reset to rise, so that
-  // its fall reaches the flops behind closed clock gates; outputs are judged only after that
+  // start-up order of the resets, from the run's name and seed
+  function automatic int start_skew();
+    logic [31:0] state;
+    state = 32'h811C_9DC5 ^ seed;
+    for (int i = 0; i < test_name.len(); i++)
+      state = (state ^ test_name[i]) * 32'h0100_0193;
+    case (state[31:30])
+      0: return 0;
+      1: return int'(state % 181) - 90;
+      default: return state[0] ? 110 + int'(state % 51) : -110 - int'(state % 51);
+    endcase
+  endfunction
+
+  // The resets are first released long enough for each level's synchronised reset to rise, so that its
+  // fall reaches the flops behind closed clock gates. Each is then held for its minimum length, together,
+  // overlapping or apart with either first, and outputs are judged from the fall of rst_n.
   task automatic start_up();
+    int skew;
     rst_n = 1;
     ring_rst_n = 1;
     #(120.0);
-    rst_n = 0;
-    ring_rst_n = 0;
-    judging = 1;
-    #(random_range(100, 180));
-    if (chance(50)) begin
-      ring_rst_n = 1;
-      #(random_range(0, 60));
-      rst_n = 1;
-    end else begin
-      rst_n = 1;
-      #(random_range(0, 60));
-      ring_rst_n = 1;
-    end
+    skew = start_skew();
+    $display("start-up: ring_rst_n falls %0d ns after rst_n, each held 100 ns", -skew);
+    fork
+      begin
+        #(skew > 0 ? skew : 0);
+        rst_n = 0;
+        judging = 1;
+        #(100.0);
+        rst_n = 1;
+      end
+      begin
+        #(skew < 0 ? -skew : 0);
+        pulse_reset(0, 1, 100.0);
+      end
+    join
     wait_ring_cycles(6);
     wait_cycles(4);
   endtask
@@ -2085,12 +2114,15 @@ module ldec_top_tb;
     wait_cycles(4);
     if (link_busy != 24'hFF_FFFF)
       fail($sformatf("link_busy %06h with PAGE_THRESHOLD above the free pages of every group", link_busy));
+    if (blocks_received == blocks_at_reset || host_stall_cycles == stalls_at_reset)
+      fail("no block and no host stall before the core reset, so its clear of BLOCKS and HOST_STALLS goes unseen");
     pulse_reset(1, 0, 100.0);
     ring_access(0, 2, 8'h02, 0, status, result, returned);
     if (!(status == 2 || (status == 1 && result == 512)))
       fail($sformatf("read right after the core reset: status %0d, CHUNK_TIMEOUT %0d", status, result));
     ring_expect(0, 8'h01, 4096);
     ring_expect(2, 8'h02, 512);
+    expect_counting_since_reset();
     ring_write(0, 8'h01, 200);
     wait_cycles(800);
 
@@ -2116,16 +2148,12 @@ module ldec_top_tb;
     ring_expect(0, 8'h01, 200);
     wait_cycles(600);
 
-    // both together, released in either order
+    // both together, the ring reset up to 40 ns behind
     fork
+      pulse_reset(1, 0, 100.0);
       begin
-        rst_n = 0;
         #(random_range(0, 40));
-        ring_rst_n = 0;
-        #(100.0);
-        rst_n = 1;
-        #(random_range(0, 30));
-        ring_rst_n = 1;
+        pulse_reset(0, 1, 100.0);
       end
     join
     wait_ring_cycles(5);
@@ -2142,9 +2170,146 @@ module ldec_top_tb;
     wait_drained(8000);
     check_delivery();
     check_idle_status();
+
+    // counters hold only what followed the last core reset
+    check_top_counters();
+    for (int link = 0; link < LINKS; link += 11)
+      check_counter(link, COUNT_CHUNKS, delivered_good[link] - good_at_reset[link], delivered_good[link] - good_at_reset[link]);
   endtask
 
-  // a reset in each ring_clk cycle of an access: it completes whole or not at all
+  // while traffic runs, a counter read lies between the counts before and after the access
+  task automatic expect_counting_since_reset();
+    logic [31:0] result;
+    longint      low;
+    low = blocks_received - blocks_at_reset;
+    ring_read(0, 8'h04, result);
+    if (result < low || result > blocks_received - blocks_at_reset)
+      fail($sformatf("BLOCKS reads %0d after the core reset, %0d to %0d blocks were received since", result, low,
+                     blocks_received - blocks_at_reset));
+    low = host_stall_cycles - stalls_at_reset;
+    ring_read(0, 8'h05, result);
+    if (result < low || result > host_stall_cycles - stalls_at_reset)
+      fail($sformatf("HOST_STALLS reads %0d after the core reset, %0d to %0d stall cycles were seen since", result, low,
+                     host_stall_cycles - stalls_at_reset));
+  endtask
+
+  // Resets across the register handshake. The addressed node raises its request 11 ring_clk cycles after
+  // the previous node did (node 0 after 275 ns), counted from the ring_clk edge on which the access starts.
+  // The handshake then takes about eight ring_clk cycles, and each sweep checks that it saw both outcomes.
+  function automatic real request_ns(int node);
+    return 275.0 * (node + 1);
+  endfunction
+
+  task automatic access_under_reset(input bit core, input bit ring, input real offset, input bit write, input int node,
+                                    input int address, input logic [31:0] data, output int status,
+                                    output logic [31:0] result, output bit returned);
+    @(posedge ring_clk);
+    fork
+      ring_access(write, node, address, data, status, result, returned);
+      begin
+        #(offset);
+        pulse_reset(core, ring, 100.0);
+      end
+    join
+    if (ring) begin
+      ring_flush();
+      wait_ring_cycles(4);
+    end
+  endtask
+
+  // core reset asserted in each clk cycle from 200 ns before the request to 200 ns after it, alternately
+  // during a read of ID and a write of CHUNK_TIMEOUT; each read follows a read of another value
+  task automatic sweep_core_reset(input int node);
+    logic [31:0] result;
+    logic [31:0] value;
+    logic [31:0] identity;
+    int          status;
+    bit          returned;
+    int          points;
+    int          no_response;
+    int          done;
+    int          landed;
+    real         offset;
+    identity = node == 0 ? 32'h4C44_0000 : 32'h4C44_0100 + node - 1;
+    no_response = 0;
+    done = 0;
+    landed = 0;
+    points = int'(400.0 / period_ns) + 1;
+    for (int point = 0; point < points; point++) begin
+      offset = request_ns(node) - 200.0 + point * period_ns;
+      if (point % 2 == 0) begin
+        access_under_reset(1, 0, offset, 0, node, 8'h00, 0, status, result, returned);
+        if (!returned || !(status == 2 || (status == 1 && result == identity)))
+          fail($sformatf("core reset at %0.1f ns of a read of node %0d: returned %0d status %0d data %08h", offset, node,
+                         returned, status, result));
+        no_response += status == 2;
+        done += status == 1;
+      end else begin
+        value = 16'h2000 + point;
+        access_under_reset(1, 0, offset, 1, node, node == 0 ? 8'h01 : 8'h02, value, status, result, returned);
+        if (!returned || !(status == 1 || status == 2))
+          fail($sformatf("core reset at %0.1f ns of a write to node %0d: returned %0d status %0d", offset, node, returned, status));
+        ring_read(node, node == 0 ? 8'h01 : 8'h02, result);
+        if (result != value && result != (node == 0 ? 4096 : 512))
+          fail($sformatf("core reset at %0.1f ns of a write to node %0d: register reads %04h, written %04h", offset, node,
+                         result, value));
+        if (status == 2 && result == value)
+          fail($sformatf("core reset at %0.1f ns of a write to node %0d: no response returned but the write landed", offset, node));
+        landed += result == value;
+      end
+    end
+    $display("core reset across node %0d's handshake: %0d points, %0d reads done, %0d with no response, %0d writes kept",
+             node, points, done, no_response, landed);
+    if (done == 0 || no_response == 0 || landed == 0)
+      fail("core reset sweep did not cross the handshake");
+  endtask
+
+  // ring reset, or both resets, asserted in each clk cycle from one ring_clk cycle before the request until the
+  // node sends the frame on; both resets must leave the register at its reset value
+  task automatic sweep_ring_reset(input bit core, input int node);
+    logic [31:0] result;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] reset_value;
+    int          address;
+    int          status;
+    bit          returned;
+    int          points;
+    int          landed;
+    int          missed;
+    real         offset;
+    address = node == 0 ? 8'h01 : 8'h02;
+    reset_value = node == 0 ? 4096 : 512;
+    landed = 0;
+    missed = 0;
+    ring_read(node, address, previous);
+    points = int'(225.0 / period_ns) + 1;
+    for (int point = 0; point < points; point++) begin
+      offset = request_ns(node) - 25.0 + point * period_ns;
+      value = 16'h1000 + point;
+      access_under_reset(core, 1, offset, 1, node, address, value, status, result, returned);
+      ring_read(node, address, result);
+      if (core && result != reset_value)
+        fail($sformatf("both resets at %0.1f ns of a write to node %0d: register reads %04h, not its reset value", offset,
+                       node, result));
+      if (!core && returned && status == 1 && result != value)
+        fail($sformatf("ring reset at %0.1f ns of a write to node %0d: status 1 returned but the register reads %04h", offset,
+                       node, result));
+      if (!core && result != value && result != previous)
+        fail($sformatf("ring reset at %0.1f ns of a write to node %0d: register reads %04h, neither %04h nor %04h", offset,
+                       node, result, previous, value));
+      landed += result == value;
+      missed += result != value;
+      previous = result;
+    end
+    if (core)
+      $display("both resets across node %0d's handshake: %0d points, %0d writes landed", node, points, landed);
+    else
+      $display("ring reset across node %0d's handshake: %0d points, %0d writes landed", node, points, landed);
+    if (!core && (landed == 0 || missed == 0))
+      fail("ring reset sweep did not cross the handshake");
+  endtask
+
   task automatic measure_access(output int span);
     logic [31:0] result;
     longint      start;
@@ -2164,49 +2329,35 @@ module ldec_top_tb;
     ring_write(0, 8'h01, 200);
     measure_access(span);
 
-    // a write to group 3 lands whole or not at all; the ring reset leaves the configuration alone
-    previous = 512;
-    for (int offset = 0; offset < span; offset++) begin
-      value = 16'h1000 + offset;
-      fork
-        ring_access(1, 4, 8'h02, value, status, result, returned);
-        begin
-          wait_ring_cycles(offset);
-          #(random_range(1, 24));
-          pulse_reset(0, 1, 100.0);
-        end
-      join
-      ring_flush();
-      wait_ring_cycles(4);
+    // ring reset in every fourth ring_clk cycle of a write to group 3, which lands whole or not at all
+    ring_read(4, 8'h02, previous);
+    for (int cycle = 0; cycle < span; cycle += 4) begin
+      value = 16'h3000 + cycle;
+      access_under_reset(0, 1, cycle * 25.0 + random_range(1, 24), 1, 4, 8'h02, value, status, result, returned);
       ring_read(4, 8'h02, result);
       if (returned && status == 1 && result != value)
-        fail($sformatf("ring reset at cycle %0d of a write: status 1 returned but CHUNK_TIMEOUT reads %04h", offset, result));
+        fail($sformatf("ring reset at cycle %0d of a write: status 1 returned but CHUNK_TIMEOUT reads %04h", cycle, result));
       if (result != value && result != previous)
-        fail($sformatf("ring reset at cycle %0d of a write: CHUNK_TIMEOUT reads %04h, neither %04h nor %04h", offset, result, previous, value));
+        fail($sformatf("ring reset at cycle %0d of a write: CHUNK_TIMEOUT reads %04h, neither %04h nor %04h", cycle, result,
+                       previous, value));
       previous = result;
     end
+
+    // a read returns the right data or nothing
+    for (int cycle = 2; cycle < span; cycle += 8) begin
+      access_under_reset(0, 1, cycle * 25.0 + random_range(1, 24), 0, 3, 8'h00, 0, status, result, returned);
+      if (returned && status == 1 && result != 32'h4C44_0102)
+        fail($sformatf("ring reset at cycle %0d of a read: ID reads %08h", cycle, result));
+    end
+
+    // each clk cycle of the top's handshake, then the configuration is untouched
+    sweep_ring_reset(0, 0);
+    ring_write(0, 8'h01, 200);
     for (int node = 1; node <= 4; node++) begin
       ring_expect(node, 8'h01, 32'h3F);
       ring_expect(node, 8'h03, 16);
     end
-    ring_expect(0, 8'h01, 200);
     ring_expect(0, 8'h02, 32'h0A0C);
-
-    // a read returns the right data or nothing
-    for (int offset = 0; offset < span; offset += 5) begin
-      fork
-        ring_access(0, 3, 8'h00, 0, status, result, returned);
-        begin
-          wait_ring_cycles(offset);
-          #(random_range(1, 24));
-          pulse_reset(0, 1, 100.0);
-        end
-      join
-      ring_flush();
-      wait_ring_cycles(4);
-      if (returned && status == 1 && result != 32'h4C44_0102)
-        fail($sformatf("ring reset at cycle %0d of a read: ID reads %08h", offset, result));
-    end
 
     // a frame in the first cycle after a ring reset is ignored
     ring_read(1, 8'h02, previous);
@@ -2232,66 +2383,15 @@ module ldec_top_tb;
 
   task automatic run_reset_core_access();
     logic [31:0] result;
-    logic [31:0] value;
     int          status;
     bit          returned;
-    int          span;
-    measure_access(span);
 
-    // a read returns good data or no response
-    for (int offset = 0; offset < span; offset++) begin
-      fork
-        ring_access(0, 2, 8'h00, 0, status, result, returned);
-        begin
-          wait_ring_cycles(offset);
-          #(random_range(1, 24));
-          pulse_reset(1, 0, 100.0);
-        end
-      join
-      if (!returned || !(status == 2 || (status == 1 && result == 32'h4C44_0101)))
-        fail($sformatf("core reset at cycle %0d of a read: returned %0d status %0d data %08h", offset, returned, status, result));
-    end
-
-    // a write lands after the reset or is lost with it
-    for (int offset = 0; offset < span; offset += 3) begin
-      value = 16'h2000 + offset;
-      fork
-        ring_access(1, 1, 8'h02, value, status, result, returned);
-        begin
-          wait_ring_cycles(offset);
-          #(random_range(1, 24));
-          pulse_reset(1, 0, 100.0);
-        end
-      join
-      if (!returned || !(status == 1 || status == 2))
-        fail($sformatf("core reset at cycle %0d of a write: returned %0d status %0d", offset, returned, status));
-      ring_read(1, 8'h02, result);
-      if (result != value && result != 512)
-        fail($sformatf("core reset at cycle %0d of a write: CHUNK_TIMEOUT reads %04h", offset, result));
-      if (status == 2 && result != 512)
-        fail($sformatf("core reset at cycle %0d of a write: no response returned but the write landed", offset));
-    end
+    // each clk cycle of group 0's handshake, with the core reset and with both resets
+    sweep_core_reset(1);
     ring_expect(1, 8'h01, 32'h3F);
     ring_expect(1, 8'h03, 16);
-
-    // both resets during a write
-    for (int offset = 0; offset < span; offset += 6) begin
-      value = offset + 20;
-      fork
-        ring_access(1, 4, 8'h03, value, status, result, returned);
-        begin
-          wait_ring_cycles(offset);
-          #(random_range(1, 24));
-          pulse_reset(1, 1, 100.0);
-        end
-      join
-      ring_flush();
-      wait_ring_cycles(4);
-      ring_read(4, 8'h03, result);
-      if (result != value && result != 16)
-        fail($sformatf("both resets at cycle %0d of a write: PAGE_THRESHOLD reads %0d", offset, result));
-    end
-    ring_expect(4, 8'h01, 32'h3F);
+    sweep_ring_reset(1, 2);
+    ring_expect(2, 8'h01, 32'h3F);
 
     // an access in the first cycle after a core reset
     pulse_reset(1, 0, 100.0);
