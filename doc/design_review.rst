@@ -31,7 +31,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - high
      - A ring reset between the two stages of the core-side synchroniser clears the held command, so the core executes a reset-value write at address 0. A core reset after the acknowledge clears the held read data, which the ring then returns as good.
      - The held command, address and data registers have no reset and load only while their side is idle. Resets clear only the request, the acknowledge and the state machines.
-     - Bench runs ``resets``: each reset in each cycle of a ring access.
+     - Bench runs ``reset_core_access`` and ``reset_ring_access``: each reset alone and both together, asserted in each ``clk`` cycle of the register handshake (doc/verification.rst).
    * - R5
      - high
      - The clock plan did not nest the levels. Top flip-flops at 2.4 to 2.7 ns captured partition outputs launched at 3.95 to 4.6 ns, a flat skew of 1.25 to 2.2 ns against 0.8 ns.
@@ -71,7 +71,7 @@ The plan was reviewed against the requirements by working concrete cases through
      - medium
      - The first ring frame after a ring reset starts while the node is still held in reset for two cycles. The node then sees the mark high in mid-frame and takes a data byte as the command.
      - A node starts a frame only on a rising edge of the mark and drops frames of the wrong length. Frames that start within three ``ring_clk`` cycles of the reset's release are ignored.
-     - Bench run ``resets``: a ring access in the first cycles after ``ring_rst_n`` rises.
+     - Bench runs ``resets`` and ``reset_ring_access``: a ring frame that starts in the first cycle after ``ring_rst_n`` rises.
    * - R13
      - high
      - The host stalls with all blocks and pages taken while the links keep sending 30-byte chunks. Each chunk overflows at its first byte and commits a subchunk of no words, which uses no page. Six links add one every 5.3 cycles, so any finite commit queue fills, and a dropped entry loses a required error trailer.

@@ -82,5 +82,5 @@ Tools: the installed `signoff` command is the project's sign-off, and the projec
 | flow/ | the Tcl flow library and the setup, floorplan, clock, route and ECO files of each level |
 | scripts/ | flow and floorplan checks, the scan-shift and measurement scripts |
 | signoff/ | sign-off configuration, the specification's limits and the pending list |
-| doc/ | the plan, the interface specification, the design review and the integration notes |
+| doc/ | the plan, the interface specification, the design review, the integration notes and the testbench's map of the reset cases |
 | runs/ | the table of runs and a record of each run that decided something |
