@@ -46,7 +46,11 @@ build/%/global_route.sum: build/%/clock.odb FORCE
 build/%/route.sum: build/%/global_route.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/route.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.sdc $< $(call block_views,$*)
 
-build/%/final.sum: build/%/route.odb FORCE
+build/%/eco.sum: build/%/route.odb FORCE
+	@scripts/stamp $@ $(library) flow/lib/eco.tcl flow/lib/clock_tree.tcl flow/$*/setup.tcl flow/$*/route.tcl flow/$*/eco.tcl \
+	  constraints/$*.sdc constraints/shift_resets.sdc $< build/$*/extracted.spef $(call block_views,$*)
+
+build/%/final.sum: build/%/eco.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/final.tcl flow/lib/clock_tree.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.sdc $< $(call block_views,$*)
 
 build/%/gds.sum: build/%/final.odb FORCE
@@ -81,6 +85,10 @@ build/%/global_route.odb: build/%/global_route.sum
 build/%/route.odb: build/%/route.sum
 	$(call openroad,route)
 
+# repair on the routed database, with the route stage's parasitics
+build/%/eco.odb: build/%/eco.sum
+	$(call openroad,eco)
+
 build/%/final.odb: build/%/final.sum
 	$(call openroad,final)
 
@@ -105,6 +113,7 @@ place-%: build/%/detail_place.odb ;
 clock-%: build/%/clock.odb ;
 global_route-%: build/%/global_route.odb ;
 route-%: build/%/final.odb ;
+eco-%: build/%/eco.odb ;
 gds-%: build/%/final.gds ;
 abstract-ldec_group: build/ldec_group/ldec_group.lef ;
 

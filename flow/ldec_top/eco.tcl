@@ -1,2 +1,8 @@
-# edits on the frozen database, applied in order; none so far
+# repair margins on the routed parasitics
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_setup_margin 0.1
+set eco_hold_margin 0.05
+
+# edits on the routed database, applied in order; none so far
 set eco_edits {}

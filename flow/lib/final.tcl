@@ -1,6 +1,6 @@
 source flow/lib/init.tcl
 source flow/lib/clock_tree.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 read_corner_libraries {slow fast}
 set ::clock_tree_built 1
 read_constraints
@@ -41,7 +41,7 @@ if {[llength $definitions]} {
   close $channel
 }
 
-extract_corners {slow fast}
+extract_corners {slow fast} final
 report_stage final
 report_hold final
 clock_figures final {slow fast}

@@ -66,13 +66,14 @@ proc via_resistance {} {
   close $channel
 }
 
-# one extraction read for each corner, since a single read leaves the other corner without wires
-proc extract_corners {corners} {
+# one extraction read for each corner, since a single read leaves the other corner without wires; the
+# route stage's file keeps the default name, which the eco stage reads
+proc extract_corners {corners {name extracted}} {
   global build platform_dir
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $build/extracted.spef
-  foreach corner $corners { read_spef -corner $corner $build/extracted.spef }
+  write_spef $build/$name.spef
+  foreach corner $corners { read_spef -corner $corner $build/$name.spef }
 }
 
 proc routing_layers {} {

@@ -1,0 +1,156 @@
+source flow/lib/init.tcl
+source flow/lib/clock_tree.tcl
+read_db $build/route.odb
+read_corner_libraries {slow fast}
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use
+routing_layers
+source flow/$level/route.tcl
+source flow/$level/eco.tcl
+set block [ord::get_db_block]
+set displacement [expr {[info exists place_displacement] ? [list -max_displacement $place_displacement] : {}}]
+
+# Sign-off times the slow corner with 12% more capacitance than extraction gives and the fast corner with
+# 12% less, so each corner reads the SPEF with its capacitance unit scaled alike.
+proc read_corner_spef {name} {
+  global build
+  set channel [open $build/$name.spef]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set channel [open $build/${name}_$corner.spef w]
+    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $channel
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+}
+
+# Parasitics come from the route stage's SPEF. Extraction in this session would rewrite the routed wires
+# with diagonal jogs at pins, which the detailed router then refuses (DRT-1010) and, once those nets are
+# rerouted too, breaks thousands of untouched nets (DRT-0206).
+read_corner_spef extracted
+
+# worst setup and hold at each corner, hold again with the shift mode's constants, slew and capacitance
+proc eco_figures {label} {
+  global build
+  set channel [open $build/reports/eco.timing a]
+  foreach scene [sta::scenes] {
+    puts $channel [format "%s func %s setup_ns %.3f hold_ns %.3f" $label $scene \
+      [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  shift_constants 1
+  foreach scene [sta::scenes] {
+    puts $channel [format "%s shift %s hold_ns %.3f" $label $scene [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+  }
+  shift_constants 0
+  puts $channel [format "%s slew_pins %d capacitance_pins %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  close $channel
+}
+
+# The shift mode holds scan_en and test_mode high and, as shift_resets.sdc says, both resets inactive.
+proc shift_constants {shift} {
+  if {$shift} {
+    set_case_analysis 1 [get_ports {scan_en test_mode}]
+    read_sdc constraints/shift_resets.sdc
+  } else {
+    unset_case_analysis [get_ports {rst_n ring_rst_n}]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+  }
+}
+
+# every net's pins with their cells' masters and places, to find the nets that the repair touches
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend places [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+file delete $build/reports/eco.timing
+eco_figures route
+proc cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isFiller]} { incr count }
+  }
+  return $count
+}
+set cells [cell_count]
+set pins_before [net_pins]
+set masters_before {}
+foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+
+remove_fillers
+global_route -start_incremental
+
+# electrical repair, with the scan ports free as at global route
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# setup, then hold in each mode
+repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
+set cells_before [lmap inst [$block getInsts] { $inst getName }]
+repair_timing -hold -hold_margin $eco_hold_margin
+shift_constants 1
+repair_timing -hold -hold_margin $eco_hold_margin
+shift_constants 0
+hold_figures eco $cells_before
+foreach edit $eco_edits { eval $edit }
+
+# Only new and resized cells may move: the others are locked while they are legalised.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement {*}$displacement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# wires of the nets whose pins changed or moved, and only those
+set touched 0
+dict for {name places} [net_pins] {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $places} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+puts "eco: $touched nets touched, [expr {[cell_count] - $cells}] cells added"
+global_route -end_incremental
+
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+
+# rerouted long nets can break antennas again
+set antenna_rounds 3
+set round 0
+while {[check_antennas] && [incr round] <= $antenna_rounds} {
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $build/reports/eco_antennas.txt
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db $build/eco.odb
+
+extract_corners {slow fast} eco
+read_corner_spef eco
+eco_figures eco
+report_stage eco
+report_hold eco
