@@ -28,7 +28,10 @@ proc read_corner_spef {name} {
 
 # Parasitics come from the route stage's SPEF. Extraction in this session would rewrite the routed wires
 # with diagonal jogs at pins, which the detailed router then refuses (DRT-1010) and, once those nets are
-# rerouted too, breaks thousands of untouched nets (DRT-0206).
+# rerouted too, breaks thousands of untouched nets (DRT-0206). The placement estimate comes first so that
+# the nets which the repair makes or changes get one; without it their buffers saw no wire and left
+# sg13g2_buf_1 cells driving 0.22 pF.
+estimate_parasitics -placement
 read_corner_spef extracted
 
 # worst setup and hold at each corner, hold again with the shift mode's constants, slew and capacitance
@@ -74,6 +77,24 @@ proc net_pins {} {
     dict set pins [$net getName] [lsort $places]
   }
   return $pins
+}
+
+# a buffer for some loads of a net, amid them
+proc buffer_pins {cell pins} {
+  global eco_buffers
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $pins]
+  set name eco_buffer_[incr eco_buffers]
+  insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
 }
 
 file delete $build/reports/eco.timing
