@@ -85,9 +85,10 @@ build/%/global_route.odb: build/%/global_route.sum
 build/%/route.odb: build/%/route.sum
 	$(call openroad,route)
 
-# repair on the routed database, with the route stage's parasitics
+# repair on the routed database in two rounds, each on the parasitics extracted before it
 build/%/eco.odb: build/%/eco.sum
-	$(call openroad,eco)
+	$(foreach round,1 2,LEVEL=$* THREADS=$(THREADS) ECO_ROUND=$(round) openroad -exit -no_init flow/lib/eco.tcl \
+	  > build/$*/eco_$(round).log 2>&1 || { tail -20 build/$*/eco_$(round).log; exit 1; };)
 
 build/%/final.odb: build/%/final.sum
 	$(call openroad,final)

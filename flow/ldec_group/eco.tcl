@@ -4,5 +4,5 @@ set eco_cap_margin 10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.06
 
-# edits on the routed database, applied in order; none so far
+# edits on the repaired database, applied in the second round; none so far
 set eco_edits {}

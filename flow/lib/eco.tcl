@@ -1,6 +1,11 @@
 source flow/lib/init.tcl
 source flow/lib/clock_tree.tcl
-read_db $build/route.odb
+
+# The stage runs in two rounds, each in a session of its own. Buffers that a round adds have no
+# parasitics until the next extraction, and the first round on the top left sg13g2_buf_1 cells driving
+# 0.22 pF; the second round reads the first one's database and extraction.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+read_db $build/[expr {$eco_round == 1 ? "route" : "eco"}].odb
 read_corner_libraries {slow fast}
 set ::clock_tree_built 1
 read_constraints
@@ -26,13 +31,10 @@ proc read_corner_spef {name} {
   }
 }
 
-# Parasitics come from the route stage's SPEF. Extraction in this session would rewrite the routed wires
-# with diagonal jogs at pins, which the detailed router then refuses (DRT-1010) and, once those nets are
-# rerouted too, breaks thousands of untouched nets (DRT-0206). The placement estimate comes first so that
-# the nets which the repair makes or changes get one; without it their buffers saw no wire and left
-# sg13g2_buf_1 cells driving 0.22 pF.
-estimate_parasitics -placement
-read_corner_spef extracted
+# Parasitics come from the SPEF that was written beside the database. Extraction in this session would
+# rewrite the routed wires with diagonal jogs at pins, which the detailed router then refuses (DRT-1010)
+# and, once those nets are rerouted too, breaks thousands of untouched nets (DRT-0206).
+read_corner_spef [expr {$eco_round == 1 ? "extracted" : "eco"}]
 
 # worst setup and hold at each corner, hold again with the shift mode's constants, slew and capacitance
 proc eco_figures {label} {
@@ -97,8 +99,8 @@ proc buffer_pins {cell pins} {
     -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
 }
 
-file delete $build/reports/eco.timing
-eco_figures route
+if {$eco_round == 1} { file delete $build/reports/eco.timing }
+eco_figures round${eco_round}_start
 proc cell_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -126,8 +128,10 @@ repair_timing -hold -hold_margin $eco_hold_margin
 shift_constants 1
 repair_timing -hold -hold_margin $eco_hold_margin
 shift_constants 0
-hold_figures eco $cells_before
-foreach edit $eco_edits { eval $edit }
+hold_figures eco$eco_round $cells_before
+if {$eco_round == 2} {
+  foreach edit $eco_edits { eval $edit }
+}
 
 # Only new and resized cells may move: the others are locked while they are legalised.
 set locked {}
@@ -154,16 +158,16 @@ dict for {name places} [net_pins] {
 puts "eco: $touched nets touched, [expr {[cell_count] - $cells}] cells added"
 global_route -end_incremental
 
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/eco${eco_round}_drc.rpt -verbose 1
 
 # rerouted long nets can break antennas again
 set antenna_rounds 3
-set round 0
-while {[check_antennas] && [incr round] <= $antenna_rounds} {
+set antenna_round 0
+while {[check_antennas] && [incr antenna_round] <= $antenna_rounds} {
   repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/eco${eco_round}_drc.rpt -verbose 1
 }
-check_antennas -report_file $build/reports/eco_antennas.txt
+check_antennas -report_file $build/reports/eco${eco_round}_antennas.txt
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
@@ -172,6 +176,6 @@ write_db $build/eco.odb
 
 extract_corners {slow fast} eco
 read_corner_spef eco
-eco_figures eco
-report_stage eco
-report_hold eco
+eco_figures round${eco_round}_end
+report_stage eco$eco_round
+report_hold eco$eco_round
