@@ -99,8 +99,7 @@ proc buffer_pins {cell pins} {
     -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
 }
 
-if {$eco_round == 1} { file delete $build/reports/eco.timing }
-eco_figures round${eco_round}_start
+# cells other than fill
 proc cell_count {} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -108,6 +107,9 @@ proc cell_count {} {
   }
   return $count
 }
+
+if {$eco_round == 1} { file delete $build/reports/eco.timing }
+eco_figures round${eco_round}_start
 set cells [cell_count]
 set pins_before [net_pins]
 set masters_before {}
@@ -158,7 +160,10 @@ dict for {name places} [net_pins] {
 puts "eco: $touched nets touched, [expr {[cell_count] - $cells}] cells added"
 global_route -end_incremental
 
-detailed_route -output_drc $build/reports/eco${eco_round}_drc.rpt -verbose 1
+# the router passes over the whole level however few nets changed, so a round with none skips it
+if {$touched} {
+  detailed_route -output_drc $build/reports/eco${eco_round}_drc.rpt -verbose 1
+}
 
 # rerouted long nets can break antennas again
 set antenna_rounds 3
