@@ -215,10 +215,20 @@ ci: test-model fourstate measure-busy
 	$(MAKE) early check-ldec_group THREADS=8 GROUP_VIEWS=detail_place
 
 # both levels from their routed databases in full, then the project's own measurements
-signoff: build/ldec_group/final.gds build/ldec_top/final.gds
+# the partition's sign-off runs while the top is built
+signoff-%: build/%/final.gds
+	@mkdir -p build/signoff
+	rm -f build/signoff/$*.status
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out build/signoff/$* > build/signoff/$*.log 2>&1; \
+	echo $$? > build/signoff/$*.status
+
+signoff:
+	$(MAKE) -j2 signoff-ldec_group signoff-ldec_top
 	status=0; \
-	signoff run signoff/ldec_group.toml -j $(SIGNOFF_CORES) --out build/signoff/ldec_group || status=1; \
-	signoff run signoff/ldec_top.toml -j $(SIGNOFF_CORES) --out build/signoff/ldec_top || status=1; \
+	for level in $(LEVELS); do \
+	  tail -40 build/signoff/$$level.log; \
+	  [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
 	$(MAKE) fourstate scan-flush measure || status=1; \
 	$(MAKE) handoff-ldec_group handoff-ldec_top handoff-check || status=1; \
 	exit $$status
