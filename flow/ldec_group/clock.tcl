@@ -11,12 +11,21 @@ set cts_buffer_distance 400
 # the kit's limit, which the builder leaves at the roots of small trees
 set max_fanout 8
 
+# registers on both sides of the lower sram get a clock gate for each side
+set sram_side_gates 1
+
 # the 390 clock gates and the sram clock pins form the builder's macro tree
 set cts_macro_cluster_size 8
 set cts_macro_cluster_diameter 300
 
+# sram clock pins kept at most this much after the flops' mean
+set sram_clock_margin 0.05
+
+# clock wires after the builder
+set clock_wire_layer Metal4
+
 # spread of clk at the slow corner closed from below
-set clock_spread 0.28
+set clock_spread 0.22
 set clock_trim_step 0.15
 set clock_trim_buffer sg13g2_buf_2
 

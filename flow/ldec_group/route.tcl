@@ -10,3 +10,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # few nets into the sram channel, and the fast corner 35 ps less hold slack at the sram address pins
 set repair_margin 40
 set hold_margin 0.10
+
+# Slew is repaired with a wider margin. A 560 um data net into the queue's head registers was estimated
+# under the 40% margin and extracted at 197 fF, with 2.84 ns of slew against 2.507.
+set slew_margin 60

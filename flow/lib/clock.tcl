@@ -15,6 +15,7 @@ source flow/$level/clock.tcl
 if {[llength [info procs build_clock_tree]]} {
   build_clock_tree
 } else {
+  if {[info exists sram_side_gates] && $sram_side_gates} { split_gates_by_sram_side $sram_halo }
   clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
@@ -24,6 +25,10 @@ if {[llength [info procs build_clock_tree]]} {
   buffer_clock_pin clk $clock_pin_buffer
 }
 detailed_placement
+
+# The routed trunk runs mostly on Metal4 and Metal5 and came out 0.1 ns faster than the platform's clock
+# wire value made it, so a level can name the layer that the trim and the repairs estimate clock wires with.
+if {[info exists clock_wire_layer]} { set_wire_rc -clock -layer $clock_wire_layer }
 
 # Repair skips nets under case analysis, which left scan_en driving every scan flop from its pin.
 # The SDC read below sets the case analysis again.
@@ -37,6 +42,10 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 estimate_parasitics -placement
 clock_figures clock_tree {slow fast}
+
+if {[info exists sram_clock_margin]} {
+  shorten_sram_delays slow $sram_clock_margin
+}
 
 # early sinks, then legal again
 while {[trim_early_sinks slow $clock_spread $clock_trim_step $clock_trim_buffer]} {

@@ -301,3 +301,78 @@ proc buffer_clock_pin {port buffer} {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   puts "clock pin: $port drives [llength $pins] loads through $buffer"
 }
+
+# The tree builder moves each clock gate to the middle of its registers. The sram address gate, with
+# registers south of the lower sram, in the channel and east of the pair, was moved onto the sram and
+# legalized into the channel, and its nets ran round the pair (0.39 ns late once routed). Registers
+# south of the lower sram therefore get a gate of their own.
+proc split_gates_by_sram_side {halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set srams [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+  set lower [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams] 0]
+  set edge_y [[$lower getBBox] yMin]
+  set edge_x [expr {[[$lower getBBox] xMax] + $halo * $dbu}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set south {}
+    set north {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      if {$y < $edge_y} { lappend south [list $x $y $iterm] } else { lappend north [list $x $y $iterm] }
+    }
+    if {![llength $south] || ![llength $north]} continue
+    if {[tcl::mathfunc::min {*}[lmap load $south { lindex $load 0 }]] >= $edge_x} continue
+    if {[tcl::mathfunc::min {*}[lmap load $north { lindex $load 0 }]] >= $edge_x} continue
+    set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_south"]
+    foreach pin {CLK GATE SCE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+    set net [odb::dbNet_create $block "[$inst getName]_south_gclk"]
+    $net setSigType CLOCK
+    [$gate findITerm GCLK] connect $net
+    set x 0.0
+    set y 0.0
+    foreach load $south {
+      [lindex $load 2] disconnect
+      [lindex $load 2] connect $net
+      set x [expr {$x + [lindex $load 0]}]
+      set y [expr {$y + [lindex $load 1]}]
+    }
+    $gate setLocation [expr {round($x / [llength $south])}] [expr {round($y / [llength $south])}]
+    $gate setPlacementStatus PLACED
+    puts "side gates: [$inst getName] keeps [llength $north] registers, [llength $south] south of the sram"
+  }
+  detailed_placement
+}
+
+# The builder pads the sram clock pins with a chain of delay buffers to the depth of the gated branches,
+# which left the srams 0.23 ns after the flops' mean once routed, and the latest sinks set the trim's
+# target. Buffers of that chain that drive only sram clock pins are taken out while the srams stay more
+# than margin after the flops' mean.
+proc shorten_sram_delays {corner margin} {
+  set removed 0
+  while {1} {
+    set flops {}
+    set srams {}
+    dict for {iterm time} [sink_arrivals $corner] {
+      if {[[[$iterm getInst] getMaster] isBlock]} { lappend srams $iterm $time } else { lappend flops $time }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    set earliest [tcl::mathfunc::min {*}[dict values $srams]]
+    set cell [lindex [clock_drivers [lindex $srams 0]] 0]
+    if {$earliest - $margin <= $mean || ![string match delaybuf_* [$cell getName]]} break
+    set output [[$cell findITerm X] getNet]
+    set loads [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue else { set iterm } }]
+    if {[llength [lmap iterm $loads { if {[[[$iterm getInst] getMaster] isBlock]} continue else { set iterm } }]]} break
+    set input [[$cell findITerm A] getNet]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    incr removed
+    estimate_parasitics -placement
+  }
+  puts [format "sram delays: %d buffers taken out, srams %.3f ns against the flops' mean %.3f ns" $removed $earliest $mean]
+}

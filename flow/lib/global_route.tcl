@@ -73,9 +73,11 @@ estimate_parasitics -global_routing
 report_stage global_route_initial
 
 # repair on global-route parasitics at both corners, cells legal and their nets rerouted after each step;
-# scan_en and test_mode leave case analysis for the electrical repair, which skips nets held constant
+# scan_en and test_mode leave case analysis for the electrical repair, which skips nets held constant; a
+# level can give slew a margin of its own
+set repair_slew_margin [expr {[info exists slew_margin] ? $slew_margin : $repair_margin}]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement {*}$displacement
@@ -90,7 +92,7 @@ estimate_parasitics -global_routing
 
 # hold delay cells drive the routes they were put on, so their loads are repaired again
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement {*}$displacement
