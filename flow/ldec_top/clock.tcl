@@ -23,10 +23,12 @@ set trunk_height 20.0
 set clock_regions 12
 set delay_step 0.09
 
-# ring_clk loads this far from their leaf get a buffer of their own
+# clock loads this far from their leaf get a buffer of their own; in clk's tree 150 um took 458 buffers
+# and 0.36 ns of insertion, while the loads over the slew limit stood 1.0 to 1.4 mm from their leaf
 set ring_leaf_reach 150.0
-set ring_leaf_diameter 60.0
-set ring_leaf_buffer sg13g2_buf_8
+set leaf_reach 600.0
+set leaf_diameter 60.0
+set leaf_buffer sg13g2_buf_8
 
 # registers behind one clock gate, at most
 set gate_fanout 64
@@ -141,7 +143,7 @@ proc build_clock_tree {} {
   global blocks trunk_buffer trunk_step trunk_height delay_buffer
   global cts_root_buffer cts_buffers cts_cluster_size cts_cluster_diameter cts_buffer_distance
   global cts_macro_cluster_size cts_macro_cluster_diameter max_fanout place_displacement clock_regions delay_step
-  global clock_spread clock_trim_step clock_trim_buffer gate_fanout ring_leaf_reach ring_leaf_diameter ring_leaf_buffer
+  global clock_spread clock_trim_step clock_trim_buffer gate_fanout ring_leaf_reach leaf_reach leaf_diameter leaf_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm clk] getNet]
@@ -303,7 +305,8 @@ proc build_clock_tree {} {
     -macro_clustering_size $cts_macro_cluster_size -macro_clustering_max_diameter $cts_macro_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load -apply_ndr none
   split_clock_fanout $max_fanout $cts_root_buffer
-  localize_clock_leaves ring_clk $ring_leaf_reach $ring_leaf_diameter $ring_leaf_buffer
+  localize_clock_leaves ring_clk $ring_leaf_reach $leaf_diameter $leaf_buffer
+  localize_clock_leaves clk $leaf_reach $leaf_diameter $leaf_buffer
   detailed_placement -max_displacement $place_displacement
   estimate_parasitics -placement
   clock_figures clock_built {slow}
@@ -368,8 +371,9 @@ proc build_clock_tree {} {
 }
 
 # The builder hangs the ring port registers at the west edge on leaves amid the ring registers in the north
-# strip, up to 1.3 mm away, and their clock pins saw 208 ps of slew at typical against 150. Loads farther
-# than reach from their leaf driver get a buffer of their own amid each group of them.
+# strip, up to 1.3 mm away, and their clock pins saw 208 ps of slew at typical against 150. The host
+# output's entries behind one gate saw 271 ps the same way. Loads farther than reach from their leaf
+# driver get a buffer of their own amid each group of them, below the clock gates too.
 proc localize_clock_leaves {port reach diameter buffer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -390,6 +394,9 @@ proc localize_clock_leaves {port reach diameter buffer} {
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm X] getNet]
         continue
+      }
+      if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
       }
       if {$driver eq "" || [[$inst getMaster] isBlock]} continue
       lassign [[$driver getInst] getLocation] driver_x driver_y
