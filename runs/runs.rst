@@ -366,3 +366,13 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 
      - r21_handoff.rst
+   * - Link strip, partition views with wires, local SRAM ties and ``ring_clk`` leaves (0af9358)
+     - ``ldec_top``
+     - sign-off subset, open
+     - -0.729
+     - -30.87
+     - -0.179
+     - 0
+     - 0
+     - 713,865
+     - r22_top_link_strip.rst
