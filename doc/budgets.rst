@@ -52,7 +52,7 @@ The delays below lie outside the partition. Each minimum applies in both modes. 
      - 4.2 ns
      - 25 ns
      - -0.4 ns
-     - The top's 3.8 ns plus the same 0.4 ns. The top joins ``link_busy`` straight to its pins and times them from its own registers' mean arrival, so the partition holds the output 0.4 ns past its own mean. The routed top missed this hold by 0.35 ns at the slow corner without that margin (runs/r17_top_route.rst).
+     - The top's 3.8 ns plus the same 0.4 ns. The top times ``link_busy`` at its pins from its own registers' mean arrival, and the partition holds the output 0.4 ns past its own mean. The routed top missed this hold by 0.35 ns at the slow corner without that margin, when it had no row for a buffer between its pins and the partitions (runs/r17_top_route.rst). It now has a buffer at each link port (runs/r22_top_link_strip.rst), and the margin is kept.
    * - ``out_valid``, ``out_last``, ``out_data[63:0]``, ``out_desc[23:0]``
      - out
      - ``clk``

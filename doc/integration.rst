@@ -67,7 +67,7 @@ Every pin lies on the die edge. Pins are 0.2 x 1.0 um on Metal4 on the north and
      - Metal3
      - y = 704.76 to 818.58, 5.88 or 6.30 um apart
 
-Signals route on Metal2 to Metal5 inside the block, and its grid uses TopMetal1 and TopMetal2. The abstract blocks every layer that the block uses over its whole outline, so chip routes pass round the block and reach each pin from outside the edge. Every output is driven by an ``sg13g2_buf_1`` beside its pin, and every input enters a buffer or delay cell beside its pin. The link ports are the exception: they join the partitions' own buffers about 20 um inside the edge, with no cell of the top between.
+Signals route on Metal2 to Metal5 inside the block, and its grid uses TopMetal1 and TopMetal2. The abstract blocks every layer that the block uses over its whole outline, so chip routes pass round the block and reach each pin from outside the edge. Every output is driven by an ``sg13g2_buf_1`` beside its pin, and every input enters a buffer or delay cell beside its pin. The link ports' buffers and diodes stand in two rows between the south pins and the partitions.
 
 Clocks
 ------
