@@ -376,3 +376,23 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 713,865
      - r22_top_link_strip.rst
+   * - Partition clock: side gates, SRAM delay cells out, clusters 100 um (first rerun)
+     - ``ldec_group``
+     - sign-off, electrical and clocks failed
+     - +0.419
+     - 0
+     - +0.038
+     - 0
+     - 
+     - 681,331
+     - r20_group_clock_spread.rst
+   * - Partition clock: side gates, SRAM delay cells out, Metal4 estimate, trim 0.22 ns (d39a66c)
+     - ``ldec_group``
+     - sign-off, slack failed (hold)
+     - +0.367
+     - 0
+     - -0.056
+     - 0
+     - 
+     - 682,639
+     - r20_group_clock_spread.rst
