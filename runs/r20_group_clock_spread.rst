@@ -194,13 +194,13 @@ The second rerun is the flow of d39a66c. It was run with ``make route-ldec_group
    * - Sign-off
      - PASS, 29 checks
      - electrical and clocks failed, stopped in DRC
-     - slack failed (hold at three SRAM data pins), stopped after the timing checks
+     - slack failed (hold at three SRAM data pins), electrical and clocks passed, stopped before DRC
    * - ``ldec_group.lef`` against d6b70fe's
      - 
      - identical
      - identical
 
-A negative lead is an SRAM clock later than the registers' mean. The second rerun passed electrical, so the 60% slew margin cleared the data net, but it missed hold at the fast and typical corners:
+A negative lead is an SRAM clock later than the registers' mean. The second rerun passed electrical and clocks, so the 60% slew margin cleared the data net and clusters of 50 um kept the clock slew at typical within 150 ps, but it missed hold at the fast and typical corners:
 
 .. code-block:: text
 
