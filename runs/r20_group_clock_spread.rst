@@ -214,4 +214,4 @@ Both reruns removed the address registers' 0.39 ns and the SRAMs' lag, and took 
 Not run
 -------
 
-The top was not built again on the new views, so the flat skew and flat insertion were not measured, and ``make measure`` was not run. The early sign-off, ``scripts/check_flow.tcl`` and CI were not run. The first rerun's sign-off was stopped in DRC once electrical and clocks had failed. The global route with the clock nets first was not routed further, and its effect on P and the spread is not known. The regional difference between the estimate and the routed tree is not corrected by any step of the flow.
+The top was not built again on the new views, so the flat skew and flat insertion were not measured, and ``make measure`` was not run. The early sign-off, ``scripts/check_flow.tcl`` and CI were not run. Both reruns' sign-off runs were stopped once their verdict was a failure: the first in DRC, the second before DRC, so neither layout was checked for DRC, IR drop, power or the gate-level simulation. The global route with the clock nets first was not routed further, and its effect on P and the spread is not known. The regional difference between the estimate and the routed tree is not corrected by any step of the flow.
