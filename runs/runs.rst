@@ -356,3 +356,43 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 711,698
      - r18_clean_signoff.rst
+   * - Eco stage, two rounds (36399d8, 5cf2603), sign-off checks
+     - ``ldec_group``
+     - eco, sign-off (9 checks)
+     - +0.339
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 685,366
+     - r19_eco_stage.rst
+   * - Eco stage, first round (36399d8), sign-off checks
+     - ``ldec_top``
+     - eco, sign-off (7 checks)
+     - -0.025
+     - -0.03
+     - +0.049 (fast, stage report)
+     - 0
+     - 
+     - 713,310
+     - r19_eco_stage.rst
+   * - Eco stage, two rounds (5cf2603), sign-off checks
+     - ``ldec_top``
+     - eco, sign-off (9 checks)
+     - +0.104
+     - 0
+     - +0.018 (fast, output hold)
+     - 0
+     - 0
+     - 713,466
+     - r19_eco_stage.rst
+   * - Eco third pass with the edits of 729f39a, sign-off checks
+     - ``ldec_top``
+     - eco, sign-off (7 checks)
+     - +0.104
+     - 0
+     - +0.018 (fast, output hold)
+     - 0
+     - 
+     - 713,486
+     - r19_eco_stage.rst
