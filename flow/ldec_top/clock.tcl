@@ -119,17 +119,22 @@ proc delay_roots {gaps} {
   foreach {cell gap} $gaps {
     lassign [$cell getLocation] x y
 
-    # the tree builder can clone a root, and the clones take the same delay
+    # The tree builder can clone a root, and the clones take the same delay. A clone can hang on a net of
+    # its own, so each input net gets its own delay cells.
     set roots [list $cell]
     for {set clone 1} {[[ord::get_db_block] findInst clone_${clone}_[$cell getName]] ne "NULL"} {incr clone} {
       lappend roots [[ord::get_db_block] findInst clone_${clone}_[$cell getName]]
     }
+    set by_net {}
+    foreach root $roots { dict lappend by_net [[[$root findITerm A] getNet] getName] $root }
     set cells [expr {$gap > 2 * $delay_step ? int(0.8 * $gap / $delay_step) : int($gap / $delay_step + 0.25)}]
-    for {set count 0} {$count < $cells} {incr count} {
-      set name clock_delay_[incr ::clock_delays]
-      insert_buffer -buffer_cell $delay_buffer -load_pins [lmap root $roots { get_pins [$root getName]/A }] \
-        -buffer_name $name -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4.0}]]
-      incr inserted
+    dict for {net_name group} $by_net {
+      for {set count 0} {$count < $cells} {incr count} {
+        set name clock_delay_[incr ::clock_delays]
+        insert_buffer -buffer_cell $delay_buffer -load_pins [lmap root $group { get_pins [$root getName]/A }] \
+          -buffer_name $name -net_name ${name}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4.0}]]
+        incr inserted
+      }
     }
   }
   return $inserted
