@@ -65,7 +65,7 @@ Every pin lies on the die edge. Pins are 0.2 x 1.0 um on Metal4 on the north and
    * - West
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[0]`` to ``[7]``, ``ring_in_frame``, ``ring_out_data[0]`` to ``[7]``, ``ring_out_frame``
      - Metal3
-     - y = 704.76 to 818.58, 5.88 or 6.30 um apart
+     - y = 708.54 to 822.36, 5.88 or 6.30 um apart
 
 Signals route on Metal2 to Metal5 inside the block, and its grid uses TopMetal1 and TopMetal2. The abstract blocks every layer that the block uses over its whole outline, so chip routes pass round the block and reach each pin from outside the edge. Every output is driven by an ``sg13g2_buf_1`` beside its pin, and every input enters a buffer or delay cell beside its pin. The link ports' buffers and diodes stand in two rows between the south pins and the partitions.
 
@@ -74,33 +74,27 @@ Clocks
 
 ``clk`` enters at the north-west pin, where the chip's clock source sits, and runs as a placed trunk along the north strip to a tap above the middle of the partition row. From there a balanced split reaches the four partition clock pins, and a tree of regions feeds the top's own flip-flops and SRAMs, delayed to arrive with the partitions' flip-flops. ``ring_clk`` has its own small tree from the west pin. The block is timed with no source latency at its clock pins and with an ``sg13g2_buf_4`` driving each of them.
 
-.. list-table:: Clock arrival from the pin, run r18 (d6b70fe)
+.. list-table:: Clock arrival from the pin, release run (6aa9597)
    :header-rows: 1
 
    * - Figure
      - Slow
-     - Typical
      - Fast
    * - ``clk``, mean at the top's registers
-     - 3.903 ns
-     - 2.512 ns
-     - 1.725 ns
+     - 4.251 ns
+     - 1.851 ns
    * - ``clk`` at the partition clock pins (T)
-     - 1.874 ns
-     - 
-     - 0.851 ns
+     - 2.143 to 2.185 ns
+     - 0.945 to 0.972 ns
    * - ``clk``, latest sink, flat
-     - 4.517 ns
-     - 
-     - 2.028 ns
+     - 4.746 ns
+     - 2.062 ns
    * - ``clk``, flat skew with the SRAMs
-     - 1.030 ns
-     - 
-     - 0.515 ns
+     - 0.890 ns
+     - 0.399 ns
    * - ``ring_clk``, mean at the top's registers
-     - 1.900 ns
-     - 1.198 ns
-     - 0.810 ns
+     - 2.573 ns
+     - 1.106 ns
 
 The port budgets count from the mean arrival at the top's registers, so the chip sees each port's timing shifted by that arrival, as the Liberty views give it. The latest sink meets the specification's 5.1 ns at the slow corner, and the skew is open there.
 
@@ -233,37 +227,29 @@ The ring runs on ``ring_clk`` from ``ring_in`` at the west edge through the top'
 Power
 -----
 
-The supply pins are full-width TopMetal2 straps, 2.2 um wide: 22 for VDD at y = 70.30 + 75.6 k um and 22 for VSS at y = 32.50 + 75.6 k um, k from 0 to 21. The chip's grid must join every strap. The specification's static drop of 3% per rail is taken up inside the block, 1.5% in the partitions and 1.5% in the top, measured from these pins as ideal supplies, so the drop in the chip's grid ahead of the pins is the chip's own and comes on top. In r18 the partition dropped 0.674% on VDD and 0.374% on VSS, and the top 1.117% and 0.875% (``make measure``, power of 326.5 mW at the typical corner), so the block's two levels together stay under 1.8% on either rail. The ``workload`` run draws 129.9 mW at the typical corner, with each partition at 22.5 mW.
+The supply pins are full-width TopMetal2 straps, 2.2 um wide: 22 for VDD at y = 55.18 + 75.6 k um, k from 0 to 21, and 23 for VSS at y = 17.38 + 75.6 k um, k from 0 to 22 (release run, 6aa9597). The chip's grid must join every strap. The specification's static drop of 3% per rail is taken up inside the block, 1.5% in the partitions and 1.5% in the top, measured from these pins as ideal supplies, so the drop in the chip's grid ahead of the pins is the chip's own and comes on top. In r18 the partition dropped 0.674% on VDD and 0.374% on VSS, and the top 1.117% and 0.875% (``make measure``, power of 326.5 mW at the typical corner), so the block's two levels together stay under 1.8% on either rail. The ``workload`` run draws 129.9 mW at the typical corner, with each partition at 22.5 mW.
 
 Open items
 ----------
 
-The figures are those of ``make signoff`` on d6b70fe (runs/r18_clean_signoff.rst), and each stands in signoff/pending.
+The block is not signed off. The figures are those of the release run, ``make signoff`` on 6aa9597 (runs/r23_release.rst), and each stands in signoff/pending.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Slew inside the top
-     - 15 pins over at the slow corner, worst 3.201 ns against 2.507 ns at a cloned clock-gate enable, and one SRAM's mask pins 0.829 ns against 0.476 ns at typical
-   * - Capacitance inside the top
-     - 8 pins over at the slow corner, worst 734.0 fF against 600 fF
-   * - Link ports without a buffer of the top's own
-     - 288 ports joined straight to the partitions' pins
-   * - Setup at the top's sign-off
-     - -0.776 ns at 7 clock-gate enables of the block buffer
-   * - Hold at the top's sign-off
-     - -0.067 ns at the fast corner from ``u_group0`` into a lane slice, -0.032 ns at the slow corner into an SRAM data pin, -0.020 ns at ``scan_out[7]`` at the fast corner
-   * - ``ring_clk`` slew at the clock pins
-     - 208.5 ps against 150 ps at typical, 17 sinks
-   * - Flat setup
-     - -0.918 ns at the slow corner, at the same enables, and -0.237 ns from ``u_group3`` to ``scan_out[21]``
-   * - Flat hold
-     - -0.095 ns at the slow corner, -0.057 ns at the fast corner (45 endpoints, 8 of them from the link inputs into the partitions)
+   * - Setup at the top's sign-off, slow corner
+     - -0.489 ns at 12 enables of the gatherers' cloned clock gates
+   * - Slew at an SRAM pin
+     - ``u_block_buffer.g_bank[2]`` ``B_ADDR[7]``, 1.144 ns against 0.595 ns at the slow corner
+   * - Load at an SRAM output
+     - ``u_block_buffer.g_bank[1]`` ``B_DOUT[3]``, 64.37 fF against 64 fF
+   * - Flat setup, slow corner
+     - -0.657 ns at the same enables, 29 endpoints
    * - Flat skew, slow corner
-     - 1.030 ns against 0.8 ns
+     - 0.890 ns against 0.8 ns, set by the top's own sinks (3.856 to 4.746 ns)
    * - Partition insertion P, slow corner
-     - 2.179 ns against 2.0 ns
+     - 2.152 ns against 2.0 ns, 0.086 ns from the stated 2.066 ns
 
-The Liberty views are not yet compared with the block's extracted timing. Those of the partition in r18 place its outputs 0.8 to 1.1 ns earlier at the slow corner than the partition's own extracted timing, and its clock insertion at about half of P (doc/budgets.rst), and the top's views are written the same way. The top's sign-off hold misses at the partition boundary are not seen flat: the paths from ``u_group0`` into the lane slice hold +0.308 ns and the partitions' scan outputs +0.418 ns at the fast corner. Until the views are compared, the block's port figures should be taken from the SDC and the flat timing above.
+Flat hold is met at both corners, and so is the top's hold at sign-off. The partition's Liberty views are timed on its extracted wires read back, as the hand-off views are. Those written before 0af9358 were not, and put the partition's outputs 0.7 to 1.0 ns early.

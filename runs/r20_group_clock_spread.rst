@@ -215,3 +215,8 @@ Not run
 -------
 
 The top was not built again on the new views, so the flat skew and flat insertion were not measured, and ``make measure`` was not run. The early sign-off, ``scripts/check_flow.tcl`` and CI were not run. Both reruns' sign-off runs were stopped once their verdict was a failure: the first in DRC, the second before DRC, so neither layout was checked for DRC, IR drop, power or the gate-level simulation. The global route with the clock nets first was not routed further, and its effect on P and the spread is not known. The regional difference between the estimate and the routed tree is not corrected by any step of the flow.
+
+Release
+-------
+
+The release run (r23) was built with the changes of d39a66c, since the repair stage on the routed database (r19) now follows the route and takes hold misses such as the second rerun's. There the partition signed off with hold +0.072 ns after one hold buffer, its spread was 0.451 ns at the slow corner and P 2.152 ns, still above 2.0 ns.

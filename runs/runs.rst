@@ -436,3 +436,23 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 
      - 713,486
      - r19_eco_stage.rst
+   * - Release, ``make signoff`` from a clean checkout (6aa9597)
+     - ``ldec_group``
+     - sign-off, PASS
+     - +0.520
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 684,528
+     - r23_release.rst
+   * - Release, ``make signoff`` from a clean checkout (6aa9597)
+     - ``ldec_top``
+     - sign-off, open
+     - -0.489
+     - -2.06
+     - +0.050
+     - 0
+     - 0
+     - 722,389
+     - r23_release.rst

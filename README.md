@@ -2,48 +2,52 @@
 
 grudziadz-ldec is a 24-link 8b/10b front-end link decoder for a detector readout aggregation chip, built in IHP SG13G2 at 117.5 MHz. It aligns and decodes each link, reassembles the chunks framed on it with a CRC-32 check, stores them in paged SRAM buffers and delivers them to the host in 1 KB blocks on a 256-bit port. Configuration, status and per-link error counters sit on a register ring on its own 40 MHz clock. The design has two levels: the link-group partition `ldec_group` (six links, two SRAMs), hardened once and placed four times, and the top `ldec_top` with the block buffer of eight SRAMs.
 
-![ldec_group after routing](doc/images/ldec_group_routed.png)
+![ldec_top after routing, cells coloured by unit](doc/images/ldec_top_units.png)
 
-The routed partition: the two page-buffer SRAMs at the north-west under their Metal5 straps, the logic in the rest of the core, and the TopMetal1 supply straps over all of it.
-
-![ldec_top after routing](doc/images/ldec_top_routed.png)
-
-The routed top: the four partitions along the south edge, the block buffer's eight SRAMs at the east end, and the top's own cells and fill in the north strip, the gap and the channels.
+The routed top of the release run: the four partitions along the south edge above the link strip, the block buffer's eight SRAMs at the east end, and the top's own cells, coloured by unit, in the north strip, the gap and the bank's channels. doc/images also holds the partition by unit (ldec_group_units.png) and the top's `clk` tree from the north-west pin (ldec_top_clock.png).
 
 ## Status
 
-The RTL is frozen (see below). Both levels run from synthesis through scan, placement, clock tree, routing and GDS, and `make signoff` has run to the end from a clean checkout of d6b70fe (runs/r18_clean_signoff.rst). The partition is signed off: `SIGNOFF PASS ldec_group: 29 passed`, after its SRAM channel was widened to 84 um (runs/r16_group_electrical_fix.rst). The top is routed, and its sign-off passes 27 checks, DRC, LVS, antennas, gate-level simulation, crossings and IR drop among them, but the top is not signed off. Its misses stand in signoff/pending: slew, capacitance and setup on the cloned clock-gate enables that run through the bank, the link ports joined straight to the partitions with no buffer of the top's own, small hold misses at the partition boundary and the SRAM inputs, and the ring_clk tree's slew at typical (runs/r17_top_route.rst, runs/r18_clean_signoff.rst). Of the project's own measurements, flat timing, the flat skew at the slow corner and the partition's insertion P miss their targets, as the table shows.
+The release run is `make signoff` from a clean checkout of 6aa9597 (runs/r23_release.rst). The partition is signed off: `SIGNOFF PASS ldec_group: 30 passed`. The top is not signed off. Its sign-off passes DRC, LVS, antennas, gate-level simulation, equivalence, crossings, IR drop, mutants, coverage and clocks, and three items stay open in signoff/pending:
+
+- setup at the slow corner, -0.489 ns at 12 enables of the gatherers' cloned clock gates, which run about 1 mm through the bank and which the timing repair does not take as endpoints (three attempts in r18, r19 and r23);
+- the slew of one block-buffer SRAM address pin (1.144 ns against 0.595 ns at the slow corner) and the load of one SRAM data output (64.37 fF against 64 fF), both left by the repair stage on the routed database.
+
+Of the project's own measurements, flat setup (the same enables), the flat skew at the slow corner and the partition's insertion P miss their targets. Closed since r18 (d6b70fe): the link ports' buffers, hold at every corner at both levels and flat, the `ring_clk` and `clk` slew at typical, the SRAM mask pins' slew, flat setup from the partitions into the top, and the partition views, which are now timed on their extracted wires (runs/r22_top_link_strip.rst).
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r18 (d6b70fe) |
-| Partition size | about 16,000 cells | 24,854 logic cells at `BYTE_FIFO_DEPTH` = 8 | r18 (d6b70fe) |
-| Top's own logic | about 12,000 cells | 16,008 synthesized cells | r18 (d6b70fe) |
-| Setup slack after placement, partition and top | no worse than -0.43 ns | +0.27 ns and +0.42 ns | r10, r11 (aef778d) |
-| Setup and hold, sign-off, partition | no negative slack | +0.337 ns and +0.034 ns, SIGNOFF PASS | r18 (d6b70fe) |
-| Setup and hold, sign-off, top | no negative slack | -0.776 ns and -0.067 ns (open) | r18 (d6b70fe) |
-| Flat setup and hold through both levels | no negative slack | -0.918 ns and -0.095 ns slow, -0.057 ns fast (open) | r18 (d6b70fe) |
-| Flat clock insertion, slow corner | at most 5.1 ns | 4.517 ns | r18 (d6b70fe) |
-| Flat core-domain skew, SRAMs included | at most 0.8 ns | 1.030 ns slow (open), 0.515 ns fast | r18 (d6b70fe) |
-| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 2.179 ns (open), 0.092 ns from the stated 2.087 ns | r18 (d6b70fe) |
-| Hold buffers | under 10% of cell area | 1.40% partition, 6.44% top, 2.44% in all | r18 (d6b70fe) |
-| Static IR drop, each rail, each level | 1.5% | partition 0.67% VDD, 0.37% VSS; top 1.12% VDD, 0.88% VSS | r18 (d6b70fe) |
-| Busy latency | within 6 cycles | 5 cycles on and off | r18 (d6b70fe) |
-| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r15, CI (77386b8, 12e5bc5) |
-| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r15, CI (77386b8, 12e5bc5) |
-| Coverage, lines and branches | 90% | 99.1% and 97.7% at the top, 98.8% and 97.3% in the partition | CI (77386b8), r18 (d6b70fe) |
-| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r18 (d6b70fe) |
+| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r23 (6aa9597) |
+| Partition size | about 16,000 cells | 24,854 logic cells at `BYTE_FIFO_DEPTH` = 8 | r23 (6aa9597) |
+| Top's own logic | about 12,000 cells | 16,001 logic cells | r23 (6aa9597) |
+| Setup and hold, sign-off, partition | no negative slack | +0.520 ns and +0.072 ns, SIGNOFF PASS | r23 (6aa9597) |
+| Setup and hold, sign-off, top | no negative slack | -0.489 ns (open) and +0.050 ns | r23 (6aa9597) |
+| Slew and capacitance, top | within the limits | 1 SRAM pin each over (open) | r23 (6aa9597) |
+| Flat setup through both levels | no negative slack | -0.657 ns slow (open), +2.653 ns fast | r23 (6aa9597) |
+| Flat hold through both levels | no negative slack | +0.038 ns slow, +0.002 ns fast | r23 (6aa9597) |
+| Flat clock insertion, slow corner | at most 5.1 ns | 4.746 ns | r23 (6aa9597) |
+| Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.890 ns slow (open), 0.399 ns fast | r23 (6aa9597) |
+| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 2.152 ns (open), 0.086 ns from the stated 2.066 ns | r23 (6aa9597) |
+| Clock slew at typical | at most 150 ps | met at every clock pin | r23 (6aa9597) |
+| Hold buffers | under 10% of cell area | 1.17% partition, 6.62% top, 2.31% in all | r23 (6aa9597) |
+| Static IR drop, each rail, each level | 1.5% | partition 0.64% VDD, 0.37% VSS; top 1.23% VDD, 1.36% VSS | r23 (6aa9597) |
+| Busy latency | within 6 cycles | 5 cycles on and off | r23 (6aa9597) |
+| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r23 (6aa9597) |
+| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r23 (6aa9597) |
+| Coverage, lines and branches | 90% | 99.2% and 98.2% at the top, 99.0% and 97.8% in the partition | r23 (6aa9597) |
+| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r23 (6aa9597) |
+| Testbench time | 40 s, the bench's own budget | 52 s (open) | r23 (6aa9597) |
 
 ## RTL freeze
 
-The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: 37e4015 starts the clocked checks of the byte FIFO, the commit queue and the page manager after the first reset, because the top's gate-level simulation at sign-off starts the partitions' RTL from random state and the FIFO's check fired at the first clock edge in every test. The checks are simulation-only and leave no register in the netlists. The outline that the starting utilization of 52% in the partitions gives is derived in doc/plan.rst (Outline):
+The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: 37e4015 starts the clocked checks of the byte FIFO, the commit queue and the page manager after the first reset, because the top's gate-level simulation at sign-off starts the partitions' RTL from random state and the FIFO's check fired at the first clock edge in every test. The checks are simulation-only and leave no register in the netlists. The outline that the starting utilization of 52% in the partitions gives is derived in doc/plan.rst (Outline). The dies are unchanged since the freeze. Inside the top's die the partitions now stand 3.78 um higher, above a link strip that holds the link ports' buffers (runs/r22_top_link_strip.rst):
 
 | Item | Size (um) | Area (um2) | Place (um) |
 |---|---|---|---|
 | `ldec_group` die | 1035.36 x 1485.54 | 1,538,069 | |
 | `ldec_top` die | 5692.80 x 1704.78 | 9,704,972 | |
-| `u_group0` to `u_group3`, R0 | 1035.36 x 1485.54 | | (80.16, 18.90), (1155.36, 18.90), (2230.56, 18.90), (3305.76, 18.90) |
-| Block buffer, eight SRAMs | 1090.97 x 1390.98 | | (4461.60, 18.90) |
+| `u_group0` to `u_group3`, R0 | 1035.36 x 1485.54 | | (80.16, 22.68), (1155.36, 22.68), (2230.56, 22.68), (3305.76, 22.68) |
+| Block buffer, eight SRAMs | 1090.97 x 1390.98 | | (4461.60, 3.78) |
 
 ## Building and testing
 
@@ -54,7 +58,8 @@ The test command is `make ci`. On a clean clone of 12e5bc5, with an empty HOME, 
 | `make bench` | the testbench on the RTL, through `signoff run --only lock,design,bench` |
 | `make mutants` | the testbench against mutants at both levels, with coverage at the top |
 | `make place-ldec_group`, `make place-ldec_top` | synthesis, scan, floorplan, power grid and placement of a level |
-| `make gds-ldec_group`, `make gds-ldec_top` | a level through clock tree, routing and GDS |
+| `make gds-ldec_group`, `make gds-ldec_top` | a level through clock tree, routing, the repair stage on the routed database and GDS |
+| `make eco-ldec_group`, `make eco-ldec_top` | the repair stage on the routed database alone, in two rounds (runs/r19_eco_stage.rst) |
 | `make abstract-ldec_group` | the partition's LEF and its Liberty views, one corner a session |
 | `make signoff` | both levels to GDS, `signoff run` on each in full, the own measurements below, then the hand-off views and their load check |
 | `make handoff-ldec_group`, `make handoff-ldec_top` | a routed level's hand-off views in build/handoff: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode and a manifest |
