@@ -51,7 +51,7 @@ The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a re
 
 ## Building and testing
 
-The test command is `make ci`. On a clean clone of 12e5bc5, with an empty HOME, `.ci/run` passed in 14 min 45 s on a quiet machine (12 min 21 s on 2f845c1). The commits after 12e5bc5 change only documents and the pending list. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. On a clean clone of 46323cf, with an empty HOME, `.ci/run` passed in 15 min 21 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
