@@ -48,7 +48,8 @@ build/%/route.sum: build/%/global_route.odb FORCE
 
 build/%/eco.sum: build/%/route.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/eco.tcl flow/lib/clock_tree.tcl flow/$*/setup.tcl flow/$*/route.tcl flow/$*/eco.tcl \
-	  constraints/$*.sdc constraints/shift_resets.sdc $< build/$*/extracted.spef $(call block_views,$*)
+	  constraints/$*.sdc constraints/shift_resets.sdc $< build/$*/extracted.spef $(call block_views,$*) \
+	  $(if $(filter ldec_top,$*),build/ldec_group/reports/final.clock)
 
 build/%/final.sum: build/%/eco.odb FORCE
 	@scripts/stamp $@ $(library) flow/lib/final.tcl flow/lib/clock_tree.tcl flow/$*/setup.tcl flow/$*/route.tcl constraints/$*.sdc $< $(call block_views,$*)
@@ -85,9 +86,11 @@ build/%/global_route.odb: build/%/global_route.sum
 build/%/route.odb: build/%/route.sum
 	$(call openroad,route)
 
-# repair on the routed database in two rounds, each on the parasitics extracted before it
+# repair on the routed database in up to four rounds, each on the parasitics extracted before it; a round
+# after the first runs only while a miss is left
+ECO_ROUNDS := 1 2 3 4
 build/%/eco.odb: build/%/eco.sum
-	$(foreach round,1 2,LEVEL=$* THREADS=$(THREADS) ECO_ROUND=$(round) openroad -exit -no_init flow/lib/eco.tcl \
+	$(foreach round,$(ECO_ROUNDS),LEVEL=$* THREADS=$(THREADS) ECO_ROUND=$(round) openroad -exit -no_init flow/lib/eco.tcl \
 	  > build/$*/eco_$(round).log 2>&1 || { tail -20 build/$*/eco_$(round).log; exit 1; };)
 
 build/%/final.odb: build/%/final.sum

@@ -38,10 +38,12 @@ proc pin_name {iterm} {
 # Delays early sinks by one buffer ahead of the highest tree cell whose sinks all stay under the latest
 # arrival, or ahead of the sink itself. The tree builder balances gated branches coarsely, so the spread
 # is closed here from below.
+# A caller may name cells that are never delayed (keep), and a latest arrival that stands for sinks out
+# of sight, such as the flops inside hardened partitions (floor).
 set clock_trims 0
-proc trim_early_sinks {corner spread step buffer} {
+proc trim_early_sinks {corner spread step buffer {keep {}} {floor 0.0}} {
   set arrivals [sink_arrivals $corner]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set latest [tcl::mathfunc::max $floor {*}[dict values $arrivals]]
   set lower [expr {$latest - $spread}]
   set latest_below {}
   set drivers {}
@@ -56,6 +58,7 @@ proc trim_early_sinks {corner spread step buffer} {
     if {$time >= $lower} continue
     set target $iterm
     foreach cell [lreverse [dict get $drivers $iterm]] {
+      if {[dict exists $keep $cell]} continue
       if {[dict exists $chosen $cell]} { set target ""; break }
       if {[dict get $latest_below $cell] + $step <= $latest} { set target $cell; break }
     }

@@ -1,10 +1,33 @@
 source flow/lib/init.tcl
 source flow/lib/clock_tree.tcl
 
-# The stage runs in two rounds, each in a session of its own. Buffers that a round adds have no
-# parasitics until the next extraction, and the first round on the top left sg13g2_buf_1 cells driving
-# 0.22 pF; the second round reads the first one's database and extraction.
+# The stage runs in rounds, each in a session of its own. Buffers that a round adds have no parasitics
+# until the next extraction, and the first round on the top left sg13g2_buf_1 cells driving 0.22 pF; each
+# later round reads the one before it's database and extraction.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+source flow/$level/eco.tcl
+
+# A later round runs only while the one before it left a miss (setup or hold below zero at a corner, in
+# either mode, or a pin over its slew or capacitance limit), or to apply the level's edits.
+proc eco_round_needed {round} {
+  global build
+  set channel [open $build/reports/eco.timing]
+  set text [read $channel]
+  close $channel
+  set figures [regexp -all -inline -line "^round[expr {$round - 1}]_end .*$" $text]
+  if {![llength $figures]} { error "eco: no figures of round [expr {$round - 1}] in $build/reports/eco.timing" }
+  foreach line $figures {
+    foreach {name value} [lrange $line 3 end] {
+      if {[string match *_ns $name] && $value < 0} { return 1 }
+    }
+    if {[regexp {slew_pins (\d+) capacitance_pins (\d+)} $line -> slews caps] && $slews + $caps > 0} { return 1 }
+  }
+  return 0
+}
+if {$eco_round > 1 && !($eco_round == 2 && [llength $eco_edits]) && ![eco_round_needed $eco_round]} {
+  puts "eco: round $eco_round not needed, round [expr {$eco_round - 1}] left no miss"
+  exit
+}
 read_db $build/[expr {$eco_round == 1 ? "route" : "eco"}].odb
 read_corner_libraries {slow fast}
 set ::clock_tree_built 1
@@ -12,7 +35,6 @@ read_constraints
 set_dont_use $dont_use
 routing_layers
 source flow/$level/route.tcl
-source flow/$level/eco.tcl
 set block [ord::get_db_block]
 set displacement [expr {[info exists place_displacement] ? [list -max_displacement $place_displacement] : {}}]
 
@@ -118,6 +140,24 @@ foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst
 remove_fillers
 global_route -start_incremental
 
+# The clock stage balanced the tree on estimated wires. A level may close its sinks' spread again on the
+# routed arrivals in the first round (eco_clock_spread), ahead of the repairs, which then see the new tree.
+if {$eco_round == 1 && [info exists eco_clock_spread]} {
+  lassign [eco_clock_reference] keep floor
+  set trims 0
+  for {set pass 0} {$pass < $eco_clock_passes} {incr pass} {
+    set added [trim_early_sinks slow $eco_clock_spread $eco_clock_step $eco_clock_buffer $keep $floor]
+    if {!$added} break
+    incr trims $added
+  }
+  puts "eco: $trims clock trim buffers on the routed arrivals"
+}
+
+# A buffer that a round adds has no wire until the round after, so the repairs size it against its pins
+# alone; a level may bar the smallest buffers from them (eco_repair_dont_use).
+set repair_dont_use [expr {[info exists eco_repair_dont_use] ? $eco_repair_dont_use : {}}]
+if {[llength $repair_dont_use]} { set_dont_use $repair_dont_use }
+
 # electrical repair, with the scan ports free as at global route
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
@@ -125,6 +165,7 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # setup, then hold in each mode
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
+if {[llength $repair_dont_use]} { unset_dont_use $repair_dont_use }
 set cells_before [lmap inst [$block getInsts] { $inst getName }]
 repair_timing -hold -hold_margin $eco_hold_margin
 shift_constants 1

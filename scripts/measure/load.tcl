@@ -29,9 +29,11 @@ proc read_parasitics {path args} {
   return $complaints
 }
 
-# libraries of one corner; the partition enters as its netlist, never as its timing view
+# Libraries of one corner; the partition enters as its netlist, never as its timing view. The cells'
+# Liberty is the flow's copy, which sign-off reads too. The kit's own copy is a later revision whose
+# delays differ by a few percent, so that flat timing and sign-off disagreed on paths inside the top.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner_name.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
 
 # netlists

@@ -59,7 +59,7 @@ The test command is `make ci`. On a clean clone of 46323cf, with an empty HOME, 
 | `make mutants` | the testbench against mutants at both levels, with coverage at the top |
 | `make place-ldec_group`, `make place-ldec_top` | synthesis, scan, floorplan, power grid and placement of a level |
 | `make gds-ldec_group`, `make gds-ldec_top` | a level through clock tree, routing, the repair stage on the routed database and GDS |
-| `make eco-ldec_group`, `make eco-ldec_top` | the repair stage on the routed database alone, in two rounds (runs/r19_eco_stage.rst) |
+| `make eco-ldec_group`, `make eco-ldec_top` | the repair stage on the routed database alone, in up to four rounds (runs/r19_eco_stage.rst, runs/r25_top_routed_clock.rst) |
 | `make abstract-ldec_group` | the partition's LEF and its Liberty views, one corner a session |
 | `make signoff` | both levels to GDS, `signoff run` on each in full, the own measurements below, then the hand-off views and their load check |
 | `make handoff-ldec_group`, `make handoff-ldec_top` | a routed level's hand-off views in build/handoff: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode and a manifest |
