@@ -14,16 +14,16 @@ ldec_group,synth_cells,24827
 ldec_group,timed_endpoints,34193
 ldec_group,wire_length_um,2.05814e+06
 ldec_top,bench_link_mbytes_per_s,2820
-ldec_top,cell_area_um2,722389
+ldec_top,cell_area_um2,727398
 ldec_top,core_area_um2,9.50804e+06
 ldec_top,die_area_um2,9.70497e+06
 ldec_top,excepted_endpoints,244
 ldec_top,exceptions,8
-ldec_top,hold_slack_ns,0.050344
+ldec_top,hold_slack_ns,0.038973
 ldec_top,max_delays_ns,8.5
 ldec_top,period_ns,8.51
-ldec_top,power_mw,131.654
-ldec_top,setup_slack_ns,-0.489075
+ldec_top,power_mw,131.753
+ldec_top,setup_slack_ns,0.033702
 ldec_top,synth_cells,16008
 ldec_top,timed_endpoints,34598
-ldec_top,wire_length_um,3.51247e+06
+ldec_top,wire_length_um,3.52087e+06
