@@ -456,3 +456,13 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 722,389
      - r23_release.rst
+   * - Repair stage with the routed-arrival trim on r23's route (9de8eea)
+     - ``ldec_top``
+     - sign-off, open on pending rows only
+     - +0.034
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 727,398
+     - r25_top_routed_clock.rst
