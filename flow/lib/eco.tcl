@@ -7,15 +7,18 @@ source flow/lib/clock_tree.tcl
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 source flow/$level/eco.tcl
 
-# A later round runs only while the one before it left a miss (setup or hold below zero at a corner, in
-# either mode, or a pin over its slew or capacitance limit), or to apply the level's edits.
+# A later round runs only while the last round that ran left a miss (setup or hold below zero at a
+# corner, in either mode, or a pin over its slew or capacitance limit), or to apply the level's edits.
 proc eco_round_needed {round} {
   global build
   set channel [open $build/reports/eco.timing]
   set text [read $channel]
   close $channel
-  set figures [regexp -all -inline -line "^round[expr {$round - 1}]_end .*$" $text]
-  if {![llength $figures]} { error "eco: no figures of round [expr {$round - 1}] in $build/reports/eco.timing" }
+  set figures {}
+  for {set last [expr {$round - 1}]} {$last >= 1 && ![llength $figures]} {incr last -1} {
+    set figures [regexp -all -inline -line "^round${last}_end .*$" $text]
+  }
+  if {![llength $figures]} { error "eco: no figures of an earlier round in $build/reports/eco.timing" }
   foreach line $figures {
     foreach {name value} [lrange $line 3 end] {
       if {[string match *_ns $name] && $value < 0} { return 1 }
