@@ -456,3 +456,13 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 722,389
      - r23_release.rst
+   * - Partition insertion: outlier branches redriven, clock nets first on Metal4 and Metal5 (49bfef0)
+     - ``ldec_group``
+     - sign-off, PASS
+     - +0.567
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 681,570
+     - r24_group_insertion.rst
