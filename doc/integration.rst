@@ -74,29 +74,29 @@ Clocks
 
 ``clk`` enters at the north-west pin, where the chip's clock source sits, and runs as a placed trunk along the north strip to a tap above the middle of the partition row. From there a balanced split reaches the four partition clock pins, and a tree of regions feeds the top's own flip-flops and SRAMs, delayed to arrive with the partitions' flip-flops. ``ring_clk`` has its own small tree from the west pin. The block is timed with no source latency at its clock pins and with an ``sg13g2_buf_4`` driving each of them.
 
-.. list-table:: Clock arrival from the pin, release run (6aa9597)
+.. list-table:: Clock arrival from the pin, release run (f94cb98)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - ``clk``, mean at the top's registers
-     - 4.251 ns
-     - 1.851 ns
+     - 4.550 ns
+     - 1.989 ns
    * - ``clk`` at the partition clock pins (T)
-     - 2.143 to 2.185 ns
-     - 0.945 to 0.972 ns
+     - 2.153 to 2.198 ns
+     - 0.949 to 0.977 ns
    * - ``clk``, latest sink, flat
-     - 4.746 ns
-     - 2.062 ns
+     - 4.864 ns
+     - 2.142 ns
    * - ``clk``, flat skew with the SRAMs
-     - 0.890 ns
-     - 0.399 ns
+     - 0.781 ns
+     - 0.351 ns
    * - ``ring_clk``, mean at the top's registers
      - 2.573 ns
      - 1.106 ns
 
-The port budgets count from the mean arrival at the top's registers, so the chip sees each port's timing shifted by that arrival, as the Liberty views give it. The latest sink meets the specification's 5.1 ns at the slow corner, and the skew is open there.
+The port budgets count from the mean arrival at the top's registers, so the chip sees each port's timing shifted by that arrival, as the Liberty views give it. The latest sink meets the specification's 5.1 ns and the skew its 0.8 ns at both corners.
 
 Timing
 ------
@@ -232,24 +232,14 @@ The supply pins are full-width TopMetal2 straps, 2.2 um wide: 22 for VDD at y = 
 Open items
 ----------
 
-The block is not signed off. The figures are those of the release run, ``make signoff`` on 6aa9597 (runs/r23_release.rst), and each stands in signoff/pending.
+Both levels are signed off in the release run, ``make signoff`` on f94cb98 (runs/r26_release.rst). One of the project's own targets is open and stands in signoff/pending:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - Setup at the top's sign-off, slow corner
-     - -0.489 ns at 12 enables of the gatherers' cloned clock gates
-   * - Slew at an SRAM pin
-     - ``u_block_buffer.g_bank[2]`` ``B_ADDR[7]``, 1.144 ns against 0.595 ns at the slow corner
-   * - Load at an SRAM output
-     - ``u_block_buffer.g_bank[1]`` ``B_DOUT[3]``, 64.37 fF against 64 fF
-   * - Flat setup, slow corner
-     - -0.657 ns at the same enables, 29 endpoints
-   * - Flat skew, slow corner
-     - 0.890 ns against 0.8 ns, set by the top's own sinks (3.856 to 4.746 ns)
    * - Partition insertion P, slow corner
-     - 2.152 ns against 2.0 ns, 0.086 ns from the stated 2.066 ns
+     - 2.153 ns against 2.0 ns, 0.087 ns from the stated 2.066 ns
 
 Flat hold is met at both corners, and so is the top's hold at sign-off. The partition's Liberty views are timed on its extracted wires read back, as the hand-off views are. Those written before 0af9358 were not, and put the partition's outputs 0.7 to 1.0 ns early.

@@ -8,34 +8,31 @@ The routed top of the release run: the four partitions along the south edge abov
 
 ## Status
 
-The release run is `make signoff` from a clean checkout of 6aa9597 (runs/r23_release.rst). The partition is signed off: `SIGNOFF PASS ldec_group: 30 passed`. The top is not signed off. Its sign-off passes DRC, LVS, antennas, gate-level simulation, equivalence, crossings, IR drop, mutants, coverage and clocks, and three items stay open in signoff/pending:
+The release run is `make signoff` from a clean checkout of f94cb98 (runs/r26_release.rst). Both levels are signed off: `SIGNOFF PASS ldec_group: 30 passed` and `SIGNOFF PASS ldec_top: 31 passed`. The top's repair stage now closes the clock's spread again on the routed arrivals and repairs in up to four rounds (runs/r25_top_routed_clock.rst), which took the top from setup -0.489 ns and two SRAM pins over their limits in r23 to setup +0.034 ns with no pin over.
 
-- setup at the slow corner, -0.489 ns at 12 enables of the gatherers' cloned clock gates, which run about 1 mm through the bank and which the timing repair does not take as endpoints (three attempts in r18, r19 and r23);
-- the slew of one block-buffer SRAM address pin (1.144 ns against 0.595 ns at the slow corner) and the load of one SRAM data output (64.37 fF against 64 fF), both left by the repair stage on the routed database.
-
-Of the project's own measurements, flat setup (the same enables), the flat skew at the slow corner and the partition's insertion P miss their targets. Closed since r18 (d6b70fe): the link ports' buffers, hold at every corner at both levels and flat, the `ring_clk` and `clk` slew at typical, the SRAM mask pins' slew, flat setup from the partitions into the top, and the partition views, which are now timed on their extracted wires (runs/r22_top_link_strip.rst).
+Of the project's own measurements, all are met except the partition's insertion P, 2.153 ns against the plan's 2.0 ns at the slow corner, which stays in signoff/pending. runs/r24_group_insertion.rst brings P to 1.828 ns on a partition that signs off, but the top was not rebuilt on those views in time for this release, so the release builds the partition of r23. The testbench's time (52 s against its own 40 s budget) is a listed miss.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r23 (6aa9597) |
-| Partition size | about 16,000 cells | 24,854 logic cells at `BYTE_FIFO_DEPTH` = 8 | r23 (6aa9597) |
-| Top's own logic | about 12,000 cells | 16,001 logic cells | r23 (6aa9597) |
-| Setup and hold, sign-off, partition | no negative slack | +0.520 ns and +0.072 ns, SIGNOFF PASS | r23 (6aa9597) |
-| Setup and hold, sign-off, top | no negative slack | -0.489 ns (open) and +0.050 ns | r23 (6aa9597) |
-| Slew and capacitance, top | within the limits | 1 SRAM pin each over (open) | r23 (6aa9597) |
-| Flat setup through both levels | no negative slack | -0.657 ns slow (open), +2.653 ns fast | r23 (6aa9597) |
-| Flat hold through both levels | no negative slack | +0.038 ns slow, +0.002 ns fast | r23 (6aa9597) |
-| Flat clock insertion, slow corner | at most 5.1 ns | 4.746 ns | r23 (6aa9597) |
-| Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.890 ns slow (open), 0.399 ns fast | r23 (6aa9597) |
-| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 2.152 ns (open), 0.086 ns from the stated 2.066 ns | r23 (6aa9597) |
-| Clock slew at typical | at most 150 ps | met at every clock pin | r23 (6aa9597) |
-| Hold buffers | under 10% of cell area | 1.17% partition, 6.62% top, 2.31% in all | r23 (6aa9597) |
-| Static IR drop, each rail, each level | 1.5% | partition 0.64% VDD, 0.37% VSS; top 1.23% VDD, 1.36% VSS | r23 (6aa9597) |
-| Busy latency | within 6 cycles | 5 cycles on and off | r23 (6aa9597) |
-| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r23 (6aa9597) |
-| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r23 (6aa9597) |
-| Coverage, lines and branches | 90% | 99.2% and 98.2% at the top, 99.0% and 97.8% in the partition | r23 (6aa9597) |
-| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r23 (6aa9597) |
+| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r26 (f94cb98) |
+| Partition size | about 16,000 cells | 24,872 cells at synthesis at `BYTE_FIFO_DEPTH` = 8 | r26 (f94cb98) |
+| Top's own logic | about 12,000 cells | 16,008 cells at synthesis | r26 (f94cb98) |
+| Setup and hold, sign-off, partition | no negative slack | +0.520 ns and +0.072 ns, SIGNOFF PASS | r26 (f94cb98) |
+| Setup and hold, sign-off, top | no negative slack | +0.034 ns and +0.039 ns, SIGNOFF PASS | r26 (f94cb98) |
+| Slew and capacitance, top | within the limits | met | r26 (f94cb98) |
+| Flat setup through both levels | no negative slack | +0.034 ns slow, +2.683 ns fast | r26 (f94cb98) |
+| Flat hold through both levels | no negative slack | +0.082 ns slow, +0.025 ns fast | r26 (f94cb98) |
+| Flat clock insertion, slow corner | at most 5.1 ns | 4.864 ns | r26 (f94cb98) |
+| Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.781 ns slow, 0.351 ns fast | r26 (f94cb98) |
+| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 2.153 ns (open), 0.087 ns from the stated 2.066 ns; 1.828 ns in r24 (49bfef0), not in the release | r26 (f94cb98), r24 |
+| Clock slew at typical | at most 150 ps | met at every clock pin | r26 (f94cb98) |
+| Hold buffers | under 10% of cell area | 1.17% partition, 7.44% top, 2.49% in all | r26 (f94cb98) |
+| Static IR drop, each rail, each level | 1.5% | partition 0.64% VDD, 0.37% VSS; top 1.23% VDD, 1.36% VSS | r26 (f94cb98) |
+| Busy latency | within 6 cycles | 5 cycles on and off | r26 (f94cb98) |
+| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r26 (f94cb98) |
+| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r26 (f94cb98) |
+| Coverage, lines and branches | 90% | 99.2% and 98.2% at the top, 99.0% and 97.8% in the partition | r26 (f94cb98) |
+| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r26 (f94cb98) |
 | Testbench time | 40 s, the bench's own budget | 52 s (open) | r23 (6aa9597) |
 
 ## RTL freeze
@@ -51,7 +48,7 @@ The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a re
 
 ## Building and testing
 
-The test command is `make ci`. On a clean clone of 46323cf, with an empty HOME, `.ci/run` passed in 15 min 21 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. On a clean clone of 79a2946, with an empty HOME and the system's python3 first on the path, `.ci/run` passed in 14 min 39 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
