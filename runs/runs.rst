@@ -476,3 +476,23 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 727,398
      - r25_top_routed_clock.rst
+   * - Release, ``make signoff`` from a clean checkout (f94cb98)
+     - ``ldec_group``
+     - sign-off, PASS
+     - +0.520
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 684,528
+     - r26_release.rst
+   * - Release, ``make signoff`` from a clean checkout (f94cb98)
+     - ``ldec_top``
+     - sign-off, PASS
+     - +0.034
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 727,398
+     - r26_release.rst
