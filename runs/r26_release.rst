@@ -47,6 +47,8 @@ Own measurements
 
 ``make measure`` fails on the partition's insertion P alone. r24 brings it to 1.828 ns on a partition that signs off, but the release builds the partition of r23 (see r24, "Not in the release").
 
+``make signoff`` ended with exit status 1 for that miss alone, after the hand-off views of both levels were built and ``make handoff-check`` loaded the top's views in a fresh session (manifest at commit f94cb98; clock to ``host_valid`` 5.861, 3.703 and 2.488 ns at the slow, typical and fast corners, against 5.309, 3.353 and 2.253 ns in r23, since the trim delays the top's own registers). The release took 119 minutes for the second pass. Not run on these databases: the stricter antenna deck of the closing notes.
+
 Worst path through each port group of the partitions (flat, functional mode, slack in ns, slow corner with fast in brackets where it binds):
 
 .. list-table::
