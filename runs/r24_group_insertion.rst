@@ -136,3 +136,5 @@ Not in the release
 ------------------
 
 The release run of f94cb98 was already under way when this run ended, and its top could not be rebuilt and signed off on the new views in the same session. The merge of 49bfef0 into main therefore keeps the flow of f94cb98 and this record, and the release's partition is r23's. The flat skew is the risk to check first on the new views: the top's repair stage (r25) closes the top's own sinks to within 0.70 ns of the latest sink at either level, while the partition's earliest flops stand about 0.45 ns under its latest, so the flat skew follows the top's latest sink against the partition's earliest one. The next run starts from 49bfef0.
+
+A trial of the top on these views, the flow of f94cb98 from the floorplan to the final stage at four threads and without sign-off, showed what the next run must solve. The top's clock stage delayed the partition pins to 2.456 ns (2.171 ns on r23's views) instead of shortening its own tree, whose mean stayed at 4.2 ns. The repair stage ended its rounds at setup -0.132 ns with one capacitance pin over, where rounds 3 and 4 changed nothing. The worst paths run from ``u_block_buffer.g_bank[4]`` to ``u_host_output.capture_data[136]_reg``, an SRAM read path. The flow's own figures for the top's flops at the end were 3.831 to 4.517 ns at the slow corner.
