@@ -80,7 +80,7 @@ Sign-off
 Flat timing and the cells' Liberty
 ----------------------------------
 
-The flat measurement first gave setup -0.134 ns at the same enable, where sign-off gave +0.034 ns on the same databases and parasitics. The flat scripts read the kit's copy of the cells' Liberty (revision 0.1.4), while the flow and sign-off read the flow platform's copy (revision 0.1.3), whose delays differ by a few percent. ``scripts/measure/load.tcl`` now reads the platform's copy. ``scripts/measure/ir.tcl`` still reads the kit's copy for power; it was not changed in this run.
+The flat measurement first gave setup -0.134 ns at the same enable, where sign-off gave +0.034 ns on the same databases and parasitics. The flat scripts read the kit's copy of the cells' Liberty (revision 0.1.4), while the flow and sign-off read the flow platform's copy (revision 0.1.3), whose delays differ by a few percent. ``scripts/measure/load.tcl`` now reads the platform's copy. ``scripts/measure/ir.tcl`` still read the kit's copy for power in this run and in the release; it reads the platform's copy since the release (r26).
 
 .. list-table::
    :header-rows: 1

@@ -49,6 +49,8 @@ Own measurements
 
 ``make signoff`` ended with exit status 1 for that miss alone, after the hand-off views of both levels were built and ``make handoff-check`` loaded the top's views in a fresh session (manifest at commit f94cb98; clock to ``host_valid`` 5.861, 3.703 and 2.488 ns at the slow, typical and fast corners, against 5.309, 3.353 and 2.253 ns in r23, since the trim delays the top's own registers). The release took 119 minutes for the second pass. Not run on these databases: the stricter antenna deck of the closing notes.
 
+After the release, ``scripts/measure/ir.tcl`` also reads the platform's cell Liberty, as ``load.tcl`` does since r25. ``make measure-ir`` with it on the release databases gives 1.208% on VDD and 1.333% on VSS at the top (power 335.5 mW at the typical corner, 340.2 mW with the kit's copy) and 0.642% and 0.349% in the partition, all under 1.5%, and ``make measure-selftest`` still passes. The figures above are the release's own.
+
 Worst path through each port group of the partitions (flat, functional mode, slack in ns, slow corner with fast in brackets where it binds):
 
 .. list-table::

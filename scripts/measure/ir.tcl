@@ -7,9 +7,10 @@ read_db $odb
 set block [ord::get_db_block]
 if {[$block getName] ne $level} { error "measure: $odb holds [$block getName], not $level" }
 
-# power at the typical corner, whose 1.2 V is the reference of the drop limit
+# power at the typical corner, whose 1.2 V is the reference of the drop limit, with the cells' Liberty
+# that the flow and sign-off read
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 if {[llength $blocks]} { read_liberty $::env(GROUP_LIB) }
 set ::env(SIGNOFF_MODE) func
