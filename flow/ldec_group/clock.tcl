@@ -24,8 +24,11 @@ set sram_clock_margin 0.05
 # clock wires after the builder
 set clock_wire_layer Metal4
 
-# spread of clk at the slow corner closed from below
+# spread of clk at the slow corner closed from below, to the latest sink but the last eight; those
+# (the channel's registers) are first driven from a clock net within 200 um that arrives early enough
 set clock_spread 0.22
+set clock_trim_outliers 8
+set clock_redrive_reach 200
 set clock_trim_step 0.15
 set clock_trim_buffer sg13g2_buf_2
 

@@ -14,3 +14,10 @@ set hold_margin 0.10
 # Slew is repaired with a wider margin. A 560 um data net into the queue's head registers was estimated
 # under the 40% margin and extracted at 197 fF, with 2.84 ns of slew against 2.507.
 set slew_margin 60
+
+# clock nets alone first; the net from the pin buffer to the roots otherwise took detours of 400 to 550 um
+set clock_nets_first 1
+
+# Clock wires on Metal4 and Metal5 only. Routed first, the tree otherwise goes on Metal2 and Metal3,
+# with two to four times the resistance of the Metal4 that the clock stage estimates it with.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock Metal4-$max_routing_layer

@@ -47,8 +47,10 @@ if {[info exists sram_clock_margin]} {
   shorten_sram_delays slow $sram_clock_margin
 }
 
-# early sinks, then legal again
-while {[trim_early_sinks slow $clock_spread $clock_trim_step $clock_trim_buffer]} {
+# late outliers, early sinks, then legal again
+set trim_outliers [expr {[info exists clock_trim_outliers] ? $clock_trim_outliers : 0}]
+if {$trim_outliers} { redrive_late_branches slow $trim_outliers $clock_redrive_reach }
+while {[trim_early_sinks slow $clock_spread $clock_trim_step $clock_trim_buffer {} 0.0 $trim_outliers]} {
   estimate_parasitics -placement
 }
 detailed_placement

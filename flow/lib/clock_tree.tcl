@@ -38,12 +38,13 @@ proc pin_name {iterm} {
 # Delays early sinks by one buffer ahead of the highest tree cell whose sinks all stay under the latest
 # arrival, or ahead of the sink itself. The tree builder balances gated branches coarsely, so the spread
 # is closed here from below.
-# A caller may name cells that are never delayed (keep), and a latest arrival that stands for sinks out
-# of sight, such as the flops inside hardened partitions (floor).
+# A caller may name cells that are never delayed (keep), a latest arrival that stands for sinks out of
+# sight, such as the flops inside hardened partitions (floor), and a number of latest sinks that are left
+# out of the target (outliers).
 set clock_trims 0
-proc trim_early_sinks {corner spread step buffer {keep {}} {floor 0.0}} {
+proc trim_early_sinks {corner spread step buffer {keep {}} {floor 0.0} {outliers 0}} {
   set arrivals [sink_arrivals $corner]
-  set latest [tcl::mathfunc::max $floor {*}[dict values $arrivals]]
+  set latest [tcl::mathfunc::max $floor [lindex [lsort -real [dict values $arrivals]] end-$outliers]]
   set lower [expr {$latest - $spread}]
   set latest_below {}
   set drivers {}
@@ -412,4 +413,88 @@ proc shorten_sram_delays {corner margin} {
     estimate_parasitics -placement
   }
   puts [format "sram delays: %d buffers taken out, srams %.3f ns against the flops' mean %.3f ns" $removed $earliest $mean]
+}
+
+# the clock gates ahead of a pin, which a new driver must share
+proc clock_gates_above {iterm} {
+  lmap cell [clock_drivers $iterm] { if {[$cell findITerm GCLK] ne "NULL"} { $cell getName } else continue }
+}
+
+# The latest few sinks set the trim's target, and every earlier branch is lifted towards them. Where they
+# are outliers (the channel's registers behind a mouth buffer fed from 850 um away), the highest cell that
+# clocks only such sinks is driven instead from a nearby clock net that arrives early enough. A change is
+# kept only where its sinks then arrive before the rest's latest.
+proc redrive_late_branches {corner outliers radius} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set arrivals [sink_arrivals $corner]
+  set latest [lindex [lsort -real [dict values $arrivals]] end-$outliers]
+  set sinks_of {}
+  set iterms_of {}
+  set drivers {}
+  dict for {iterm time} $arrivals {
+    dict set drivers $iterm [clock_drivers $iterm]
+    foreach cell [dict get $drivers $iterm] {
+      dict lappend sinks_of $cell $time
+      dict lappend iterms_of $cell $iterm
+    }
+  }
+  set branches {}
+  dict for {iterm time} $arrivals {
+    if {$time <= $latest} continue
+    set top ""
+    foreach cell [dict get $drivers $iterm] {
+      if {[tcl::mathfunc::min {*}[dict get $sinks_of $cell]] <= $latest} break
+      set top $cell
+    }
+    if {$top ne ""} { dict set branches $top 1 }
+  }
+
+  # clock nets driven by a buffer, with the arrival at the buffer's output
+  set sources {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+      set gates [clock_gates_above [[$iterm getInst] findITerm A]]
+      lappend sources $net [$iterm getInst] [get_property [get_pins [pin_name $iterm]] arrival_max_rise] $gates
+    }
+  }
+
+  set moved 0
+  foreach cell [dict keys $branches] {
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} { set input [$cell findITerm CLK] }
+    set old_net [$input getNet]
+    set time_in [get_property [get_pins [pin_name $input]] arrival_max_rise]
+    set late [expr {[tcl::mathfunc::max {*}[dict get $sinks_of $cell]] - $latest}]
+    lassign [$cell getLocation] x y
+    set best ""
+    set best_time -1
+    set gates [clock_gates_above $input]
+    foreach {net driver time net_gates} $sources {
+      if {$net eq $old_net || $net_gates ne $gates || $time >= $time_in - $late} continue
+      lassign [$driver getLocation] driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) > $radius * $dbu} continue
+      if {$time > $best_time} { set best $net; set best_time $time }
+    }
+    if {$best eq ""} continue
+    set before [tcl::mathfunc::max {*}[dict get $sinks_of $cell]]
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+    set now [sink_arrivals $corner]
+    set after [tcl::mathfunc::max {*}[lmap iterm [dict get $iterms_of $cell] { dict get $now $iterm }]]
+    if {$after > $latest} {
+      $input disconnect
+      $input connect $old_net
+      estimate_parasitics -placement
+      puts [format "late branches: %s kept on %s, %.3f ns on %s" [$cell getName] [$old_net getName] $after [$best getName]]
+      continue
+    }
+    incr moved
+    puts [format "late branches: %s from %s to %s, latest sink %.3f to %.3f ns" [$cell getName] [$old_net getName] [$best getName] $before $after]
+  }
+  puts [format "late branches: %d of %d branches after %.3f ns driven from nearer nets" $moved [dict size $branches] $latest]
 }
