@@ -43,6 +43,9 @@ set sram_tie_fanout 1
 # hold repair
 set hold_margin 0.05
 
+# capture registers of an sram's read data clocked at least this long after the sram
+set read_capture_lag 0.05
+
 # Spread of the top's own sinks closed from below. The gatherers' row registers and the host output's
 # entries each span about 1 mm behind one clock gate, and their latest sinks stand 0.6 ns after the rest of
 # their region; closing further would lift the whole top above the insertion limit.
@@ -148,7 +151,7 @@ proc build_clock_tree {} {
   global blocks trunk_buffer trunk_step trunk_height delay_buffer
   global cts_root_buffer cts_buffers cts_cluster_size cts_cluster_diameter cts_buffer_distance
   global cts_macro_cluster_size cts_macro_cluster_diameter max_fanout place_displacement clock_regions delay_step
-  global clock_spread clock_trim_step clock_trim_buffer gate_fanout ring_leaf_reach leaf_reach leaf_diameter leaf_buffer
+  global read_capture_lag clock_spread clock_trim_step clock_trim_buffer gate_fanout ring_leaf_reach leaf_reach leaf_diameter leaf_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clock_net [[$block findBTerm clk] getNet]
@@ -360,6 +363,7 @@ proc build_clock_tree {} {
     if {!$late} break
     detailed_placement -max_displacement $place_displacement
   }
+  delay_read_captures slow $read_capture_lag $clock_trim_step $clock_trim_buffer
   while {1} {
     estimate_parasitics -placement
     set arrivals [region_arrivals slow]
@@ -373,6 +377,80 @@ proc build_clock_tree {} {
   puts "clock: $::clock_delays delay cells"
   block_diodes
   detailed_placement -max_displacement $place_displacement
+}
+
+# An sram's read data reach the host output's capture registers 7.1 ns after its clock at the slow corner,
+# which leaves about 0.3 ns at equal clocks, while the paths that the capture registers launch have over
+# 4 ns to spare. On the partition views of 1.764 ns the tree clocked one bank's capture registers 0.32 ns
+# before its sram, and the repair could not mend the routed -0.132 ns. Capture registers clocked earlier
+# than their sram's read clock plus lag get delay cells, one leaf net at a time.
+proc read_capture_registers {sram} {
+  set registers {}
+  set nets {}
+  foreach iterm [$sram getITerms] {
+    if {[string match B_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL"} {
+        dict set registers $clock 1
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend nets [$output getNet] } }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc delay_read_captures {corner lag step buffer} {
+  global place_displacement
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set captures {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst findITerm B_CLK] eq "NULL"} continue
+    dict set captures $inst [read_capture_registers $inst]
+  }
+  set inserted 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [sink_arrivals $corner]
+    set early {}
+    dict for {sram registers} $captures {
+      set read [dict get $arrivals [$sram findITerm B_CLK]]
+      foreach iterm $registers {
+        if {[dict get $arrivals $iterm] + $step / 2 < $read + $lag} { dict lappend early [[$iterm getNet] getName] $iterm }
+      }
+    }
+    if {![dict size $early]} break
+    dict for {net iterms} $early {
+      set x 0.0
+      set y 0.0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + double($load_x) / $dbu / [llength $iterms]}]
+        set y [expr {$y + double($load_y) / $dbu / [llength $iterms]}]
+      }
+      set name clock_capture_[incr ::clock_delays]
+      insert_buffer -buffer_cell $buffer -load_pins [lmap iterm $iterms { get_pins [pin_name $iterm] }] \
+        -buffer_name $name -net_name ${name}_net -location [list $x $y]
+      incr inserted
+    }
+    detailed_placement -max_displacement $place_displacement
+  }
+  estimate_parasitics -placement
+  set arrivals [sink_arrivals $corner]
+  set worst 1e9
+  dict for {sram registers} $captures {
+    set read [dict get $arrivals [$sram findITerm B_CLK]]
+    foreach iterm $registers { set worst [expr {min($worst, [dict get $arrivals $iterm] - $read)}] }
+  }
+  puts [format "read captures: %d delay cells on %d srams' capture registers, the earliest now %.3f ns after its sram" \
+    $inserted [dict size $captures] $worst]
 }
 
 # The builder hangs the ring port registers at the west edge on leaves amid the ring registers in the north

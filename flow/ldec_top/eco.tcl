@@ -49,3 +49,6 @@ proc eco_clock_reference {} {
 # Buffers that a round adds are sized without their wires; sg13g2_buf_1 then drove 0.23 pF on a
 # clock-gate enable (r23). The repairs of setup and slew use drive 2 and up.
 set eco_repair_dont_use {sg13g2_buf_1}
+
+# the buffer beside a driver that stays over its capacitance limit on the extracted wires
+set eco_driver_buffer sg13g2_buf_4

@@ -124,6 +124,60 @@ proc buffer_pins {cell pins} {
     -location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
 }
 
+# The repair here has no wire estimate of its own (EST-0027) and sizes by pins, so a driver whose load is
+# mostly routed wire can stay over its capacitance limit through every round: on a trial on the partition
+# views of r24, an sram read-data pin drove 0.08 pF against its limit of 0.06 pF after four rounds. Each
+# driver still over its limit on the extracted wires gets a buffer beside it that takes all its loads.
+proc overloaded_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -verbose
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^Pin (\S+) [\^v] } $text] { dict set names $name 1 }
+  set count [sta::max_capacitance_violation_count]
+  if {$count && ![dict size $names]} { error "eco: $count capacitance violations, but none read from the report" }
+  return [dict keys $names]
+}
+
+proc buffer_overloaded_drivers {cell} {
+  global sram_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffered 0
+  foreach name [overloaded_drivers] {
+    # the report leaves the brackets in instance names unescaped, and the database escapes them
+    set slash [string last / $name]
+    set inst [$block findInst [regsub -all {([][])} [string range $name 0 [expr {$slash - 1}]] {\\\1}]]
+    if {$inst eq "NULL"} { error "eco: no instance for $name" }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} { error "eco: no pin for $name" }
+    if {![$iterm isOutputSignal]} { error "eco: $name is over its capacitance limit but drives nothing" }
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} { puts "eco: $name drives a port and keeps its load"; continue }
+    set loads [lmap load [$net getITerms] { if {[$load isInputSignal]} { get_pins [pin_name $load] } else continue }]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[[$inst getMaster] isBlock]} {
+      # beside the macro's nearest edge, outside its halo
+      set outline [$inst getBBox]
+      set offset [expr {round(([info exists sram_halo] ? $sram_halo : 0.0) * $dbu + 2 * $dbu)}]
+      set edges [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+      switch [lsearch $edges [tcl::mathfunc::min {*}$edges]] {
+        0 { set x [expr {[$outline xMin] - $offset}] }
+        1 { set x [expr {[$outline xMax] + $offset}] }
+        2 { set y [expr {[$outline yMin] - $offset}] }
+        3 { set y [expr {[$outline yMax] + $offset}] }
+      }
+    }
+    set buffer eco${::eco_round}_driver_[incr buffered]
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $buffer -net_name ${buffer}_net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts [format "eco: %s over its capacitance limit, %d loads behind %s" $name [llength $loads] $buffer]
+  }
+  puts "eco: $buffered drivers over their capacitance limit buffered beside them"
+}
+
 # cells other than fill
 proc cell_count {} {
   set count 0
@@ -165,6 +219,7 @@ if {[llength $repair_dont_use]} { set_dont_use $repair_dont_use }
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+buffer_overloaded_drivers $eco_driver_buffer
 
 # setup, then hold in each mode
 repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
