@@ -1,18 +1,18 @@
 name,figure,value
 ldec_group,bench_link_mbytes_per_s,2820
-ldec_group,cell_area_um2,683965
+ldec_group,cell_area_um2,681570
 ldec_group,core_area_um2,1.46345e+06
 ldec_group,die_area_um2,1.53807e+06
 ldec_group,excepted_endpoints,242
 ldec_group,exceptions,8
-ldec_group,hold_slack_ns,0.047653
+ldec_group,hold_slack_ns,0.060486
 ldec_group,max_delays_ns,8.5
 ldec_group,period_ns,8.51
-ldec_group,power_mw,22.2987
-ldec_group,setup_slack_ns,0.358933
-ldec_group,synth_cells,24827
-ldec_group,timed_endpoints,34193
-ldec_group,wire_length_um,2.05814e+06
+ldec_group,power_mw,22.2276
+ldec_group,setup_slack_ns,0.567256
+ldec_group,synth_cells,24872
+ldec_group,timed_endpoints,34195
+ldec_group,wire_length_um,2.04102e+06
 ldec_top,bench_link_mbytes_per_s,2820
 ldec_top,cell_area_um2,727398
 ldec_top,core_area_um2,9.50804e+06
