@@ -33,13 +33,6 @@ if {$eco_round > 1 && !($eco_round == 2 && [llength $eco_edits]) && ![eco_round_
 }
 read_db $build/[expr {$eco_round == 1 ? "route" : "eco"}].odb
 read_corner_libraries {slow fast}
-set ::clock_tree_built 1
-read_constraints
-set_dont_use $dont_use
-routing_layers
-source flow/$level/route.tcl
-set block [ord::get_db_block]
-set displacement [expr {[info exists place_displacement] ? [list -max_displacement $place_displacement] : {}}]
 
 # Sign-off times the slow corner with 12% more capacitance than extraction gives and the fast corner with
 # 12% less, so each corner reads the SPEF with its capacitance unit scaled alike.
@@ -60,6 +53,19 @@ proc read_corner_spef {name} {
 # rewrite the routed wires with diagonal jogs at pins, which the detailed router then refuses (DRT-1010)
 # and, once those nets are rerouted too, breaks thousands of untouched nets (DRT-0206).
 read_corner_spef [expr {$eco_round == 1 ? "extracted" : "eco"}]
+
+# The constraints come after the parasitics. The port budgets count from the register nearest the mean
+# clock arrival when they are read, and read before the parasitics they named one that arrives 0.3 ns
+# before sign-off's on the extracted wires: the stage saw host_ready's path to the host output's clock
+# gate at +0.160 ns where sign-off read -0.162 ns.
+set ::clock_tree_built 1
+read_constraints
+set_dont_use $dont_use
+routing_layers
+source flow/$level/route.tcl
+set block [ord::get_db_block]
+set displacement [expr {[info exists place_displacement] ? [list -max_displacement $place_displacement] : {}}]
+
 
 # worst setup and hold at each corner, hold again with the shift mode's constants, slew and capacitance
 proc eco_figures {label} {

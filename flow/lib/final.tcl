@@ -2,8 +2,6 @@ source flow/lib/init.tcl
 source flow/lib/clock_tree.tcl
 read_db $build/eco.odb
 read_corner_libraries {slow fast}
-set ::clock_tree_built 1
-read_constraints
 set block [ord::get_db_block]
 
 # The placement stage's ties share their names with their nets, which a Verilog reader refuses, and the
@@ -42,6 +40,10 @@ if {[llength $definitions]} {
 }
 
 extract_corners {slow fast} final
+
+# constraints after the parasitics, so that the port budgets count from the register that sign-off takes
+set ::clock_tree_built 1
+read_constraints
 report_stage final
 report_hold final
 clock_figures final {slow fast}
