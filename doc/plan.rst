@@ -162,12 +162,12 @@ The clock targets are measured flat through both levels at both corners: inserti
 
 The skew budget adds up to 0.15 + 0.35 + 0.15 + 0.15 = 0.8 ns.
 
-The top's tree is built in four steps. A placed trunk of ``sg13g2_buf_16`` cells runs from the north-west ``clk`` pin along the north strip to a tap above the middle of the partition row. Beside the tap, one root drives a buffer above each pair of partitions, which reaches the two partition clock pins at equal distance. A second root feeds the top's own sinks in regions of about 460 um along the die, with the north strip and the two halves of the partition row apart, so that each half of a block-buffer channel is a region of its own. Each clock gate is cloned for every 64 of its registers before the tree builder makes the trees below the region roots. Delay cells ahead of the region roots then balance their latest sinks, the early sinks are trimmed to within 0.6 ns of the latest, and the partition pins are delayed last to the top's mean less P. The top's clock stage estimates its clock wires with Metal4's resistance and capacitance, since its feeders run about a millimetre each on Metal4 and Metal5 and the platform's clock value made the routed bank 0.5 ns earlier than estimated (runs/r17_top_route.rst). At global route the clock nets are routed before the other nets. Once routed and extracted, the first round of the top's repair stage trims the early sinks again, to within 0.7 ns of the latest sink at either level, and leaves the partition pins' branches as they are (runs/r25_top_routed_clock.rst). The partition's tree is the tree builder's own, with a ``sg13g2_buf_16`` beside its clock pin and its early sinks trimmed to within 0.28 ns of the latest.
+The top's tree is built in four steps. A placed trunk of ``sg13g2_buf_16`` cells runs from the north-west ``clk`` pin along the north strip to a tap above the middle of the partition row. Beside the tap, one root drives a buffer above each pair of partitions, which reaches the two partition clock pins at equal distance. A second root feeds the top's own sinks in regions of about 460 um along the die, with the north strip and the two halves of the partition row apart, so that each half of a block-buffer channel is a region of its own. Each clock gate is cloned for every 64 of its registers before the tree builder makes the trees below the region roots. Delay cells ahead of the region roots then balance their latest sinks, the early sinks are trimmed to within 0.6 ns of the latest, the registers that capture each SRAM's read data are delayed to its clock, and the partition pins are delayed last to the top's mean less P. The top's clock stage estimates its clock wires with Metal4's resistance and capacitance, since its feeders run about a millimetre each on Metal4 and Metal5 and the platform's clock value made the routed bank 0.5 ns earlier than estimated (runs/r17_top_route.rst). At global route the clock nets are routed before the other nets. Once routed and extracted, the first round of the top's repair stage trims the early sinks again, to within 0.7 ns of the latest sink at either level, and leaves the partition pins' branches as they are (runs/r25_top_routed_clock.rst). The partition's tree is the tree builder's own, with a ``sg13g2_buf_16`` beside its clock pin. The branches of the SRAM channel's registers that arrive after all the rest are driven from a nearer clock net, and the other early sinks are trimmed to within 0.22 ns of the latest sink but eight; its clock nets are routed first, on Metal4 and Metal5 (runs/r24_group_insertion.rst).
 
 SRAM timing
 ~~~~~~~~~~~
 
-At the slow corner the SRAM's clock-to-output is 6.6 ns of the 8.51 ns period. Read data therefore goes straight into a flip-flop placed at the SRAM's pins. With 5% OCV, 0.25 ns of uncertainty and the flip-flop's setup, about 0.85 ns of slack is left, with no clock lead. The SRAM's hold time at the slow corner is 0.85 ns on the address and about 1.05 ns on data and bit mask, so every SRAM input gets delay cells, and an SRAM clock may lead its level's flip-flops by at most 0.15 ns.
+At the slow corner the SRAM's clock-to-output is 6.6 ns of the 8.51 ns period. Read data therefore goes straight into a flip-flop placed at the SRAM's pins. With 5% OCV, 0.25 ns of uncertainty and the flip-flop's setup, about 0.85 ns of slack is left, with no clock lead. The SRAM's hold time at the slow corner is 0.85 ns on the address and about 1.05 ns on data and bit mask, so every SRAM input gets delay cells, and an SRAM clock may lead its level's flip-flops by at most 0.15 ns. The registers that capture an SRAM's read data are clocked no earlier than that SRAM: the top's clock stage gives them delay cells where the tree clocks them before it, since the paths that they launch have over 4 ns to spare (runs/r27_release.rst).
 
 Partition budgets
 -----------------

@@ -496,3 +496,33 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 727,398
      - r26_release.rst
+   * - Top on r24's partition views with the capture-register delay and the capacitance buffer, trial (cab6533)
+     - ``ldec_top``
+     - final stage, flow's own figures
+     - +0.161
+     - 0
+     - +0.050
+     - 0
+     - 
+     - 720,950
+     - r27_release.rst
+   * - Release, ``make signoff`` from a clean checkout (7f350ed)
+     - ``ldec_group``
+     - sign-off, PASS
+     - +0.567
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 681,570
+     - r27_release.rst
+   * - Release, ``make signoff`` from a clean checkout (7f350ed)
+     - ``ldec_top``
+     - sign-off, PASS in the recording run
+     - +0.085
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 720,418
+     - r27_release.rst

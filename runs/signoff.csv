@@ -14,16 +14,16 @@ ldec_group,synth_cells,24872
 ldec_group,timed_endpoints,34195
 ldec_group,wire_length_um,2.04102e+06
 ldec_top,bench_link_mbytes_per_s,2820
-ldec_top,cell_area_um2,727398
+ldec_top,cell_area_um2,720418
 ldec_top,core_area_um2,9.50804e+06
 ldec_top,die_area_um2,9.70497e+06
-ldec_top,excepted_endpoints,244
+ldec_top,excepted_endpoints,242
 ldec_top,exceptions,8
-ldec_top,hold_slack_ns,0.038973
+ldec_top,hold_slack_ns,0.048747
 ldec_top,max_delays_ns,8.5
 ldec_top,period_ns,8.51
-ldec_top,power_mw,131.753
-ldec_top,setup_slack_ns,0.033702
+ldec_top,power_mw,130.401
+ldec_top,setup_slack_ns,0.085461
 ldec_top,synth_cells,16008
-ldec_top,timed_endpoints,34598
-ldec_top,wire_length_um,3.52087e+06
+ldec_top,timed_endpoints,34595
+ldec_top,wire_length_um,3.50908e+06

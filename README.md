@@ -8,31 +8,33 @@ The routed top of the release run: the four partitions along the south edge abov
 
 ## Status
 
-The release run is `make signoff` from a clean checkout of f94cb98 (runs/r26_release.rst). Both levels are signed off: `SIGNOFF PASS ldec_group: 30 passed` and `SIGNOFF PASS ldec_top: 31 passed`. The top's repair stage now closes the clock's spread again on the routed arrivals and repairs in up to four rounds (runs/r25_top_routed_clock.rst), which took the top from setup -0.489 ns and two SRAM pins over their limits in r23 to setup +0.034 ns with no pin over.
+The release run is `make signoff` from a clean checkout of 7f350ed (runs/r27_release.rst). The partition is signed off in it: `SIGNOFF PASS ldec_group: 30 passed`. The top passed every check in it but `record`, since one recorded figure (the count of endpoints under timing exceptions, 242 against 244) had moved with the change. A run of the same databases with `--record` renewed runs/signoff.csv and gave `SIGNOFF PASS ldec_top: 30 passed` with the same figures; a further full run that compares against the renewed record had not ended when this was written.
 
-Of the project's own measurements, all are met except the partition's insertion P, 2.153 ns against the plan's 2.0 ns at the slow corner, which stays in signoff/pending. runs/r24_group_insertion.rst brings P to 1.828 ns on a partition that signs off, but the top was not rebuilt on those views in time for this release, so the release builds the partition of r23. The testbench's time (52 s against its own 40 s budget) is a listed miss.
+Every one of the project's own measurements is met on the release databases, and signoff/pending is empty. The partition's insertion P is 1.828 ns at the slow corner (2.153 ns in r26), after its clock stage took the change of runs/r24_group_insertion.rst; the top now clocks each SRAM's capture registers no earlier than the SRAM, buffers drivers that stay over their capacitance limit after repair, and reads its constraints after the parasitics in its repair stage, so that its port budgets count from the register that sign-off takes.
+
+Listed and open: a stricter copy of the kit's antenna deck than sign-off's reads 9 gates inside the block buffer's SRAMs above a ratio of 220 (up to 277.6), which neither the flow nor sign-off sees (runs/r27_release.rst); the top's registers arrive 0.24 ns after the partitions' on average against the plan's 0.15 ns, and the partition's sinks spread 0.427 ns against its 0.35 ns (both within the flat skew, which is met); the testbench's time (52 s in r23 against its own 40 s budget) was not measured again.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r26 (f94cb98) |
-| Partition size | about 16,000 cells | 24,872 cells at synthesis at `BYTE_FIFO_DEPTH` = 8 | r26 (f94cb98) |
-| Top's own logic | about 12,000 cells | 16,008 cells at synthesis | r26 (f94cb98) |
-| Setup and hold, sign-off, partition | no negative slack | +0.520 ns and +0.072 ns, SIGNOFF PASS | r26 (f94cb98) |
-| Setup and hold, sign-off, top | no negative slack | +0.034 ns and +0.039 ns, SIGNOFF PASS | r26 (f94cb98) |
-| Slew and capacitance, top | within the limits | met | r26 (f94cb98) |
-| Flat setup through both levels | no negative slack | +0.034 ns slow, +2.683 ns fast | r26 (f94cb98) |
-| Flat hold through both levels | no negative slack | +0.082 ns slow, +0.025 ns fast | r26 (f94cb98) |
-| Flat clock insertion, slow corner | at most 5.1 ns | 4.864 ns | r26 (f94cb98) |
-| Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.781 ns slow, 0.351 ns fast | r26 (f94cb98) |
-| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 2.153 ns (open), 0.087 ns from the stated 2.066 ns; 1.828 ns in r24 (49bfef0), not in the release | r26 (f94cb98), r24 |
-| Clock slew at typical | at most 150 ps | met at every clock pin | r26 (f94cb98) |
-| Hold buffers | under 10% of cell area | 1.17% partition, 7.44% top, 2.49% in all | r26 (f94cb98) |
-| Static IR drop, each rail, each level | 1.5% | partition 0.64% VDD, 0.37% VSS; top 1.23% VDD, 1.36% VSS | r26 (f94cb98) |
-| Busy latency | within 6 cycles | 5 cycles on and off | r26 (f94cb98) |
-| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r26 (f94cb98) |
-| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r26 (f94cb98) |
-| Coverage, lines and branches | 90% | 99.2% and 98.2% at the top, 99.0% and 97.8% in the partition | r26 (f94cb98) |
-| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r26 (f94cb98) |
+| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r27 (7f350ed) |
+| Partition size | about 16,000 cells | 24,872 cells at synthesis at `BYTE_FIFO_DEPTH` = 8 | r27 (7f350ed) |
+| Top's own logic | about 12,000 cells | 16,008 cells at synthesis | r27 (7f350ed) |
+| Setup and hold, sign-off, partition | no negative slack | +0.567 ns and +0.060 ns, SIGNOFF PASS | r27 (7f350ed) |
+| Setup and hold, sign-off, top | no negative slack | +0.085 ns and +0.049 ns, SIGNOFF PASS in the recording run | r27 (7f350ed) |
+| Slew and capacitance, top | within the limits | met | r27 (7f350ed) |
+| Flat setup through both levels | no negative slack | +0.085 ns slow, +2.624 ns fast | r27 (7f350ed) |
+| Flat hold through both levels | no negative slack | +0.169 ns slow, +0.031 ns fast | r27 (7f350ed) |
+| Flat clock insertion, slow corner | at most 5.1 ns | 4.828 ns | r27 (7f350ed) |
+| Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.708 ns slow, 0.403 ns fast | r27 (7f350ed) |
+| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 1.828 ns, 0.064 ns from the stated 1.764 ns | r27 (7f350ed) |
+| Clock slew at typical | at most 150 ps | met at every clock pin | r27 (7f350ed) |
+| Hold buffers | under 10% of cell area | 0.77% partition, 6.53% top, 1.98% in all | r27 (7f350ed) |
+| Static IR drop, each rail, each level | 1.5% | partition 0.52% VDD, 0.34% VSS; top 1.03% VDD, 1.01% VSS | r27 (7f350ed) |
+| Busy latency | within 6 cycles | 5 cycles on and off | r27 (7f350ed) |
+| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r27 (7f350ed) |
+| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r27 (7f350ed) |
+| Coverage, lines and branches | 90% | 99.2% and 98.2% at the top, 99.0% and 97.8% in the partition | r27 (7f350ed) |
+| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r27 (7f350ed) |
 | Testbench time | 40 s, the bench's own budget | 52 s (open) | r23 (6aa9597) |
 
 ## RTL freeze
@@ -48,7 +50,7 @@ The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a re
 
 ## Building and testing
 
-The test command is `make ci`. On a clean clone of 9093986, with an empty HOME and the system's python3 first on the path, `.ci/run` passed in 14 min 34 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. On a clean clone of 7f350ed, with an empty HOME and the system's python3 first on the path, `.ci/run` passed in 16 min 43 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
