@@ -124,7 +124,7 @@ The figures were then recorded by ``signoff run signoff/ldec_top.toml -j 6 --rec
    PASS  drc          3 of 3 items passed, 2670 s
    SIGNOFF PASS ldec_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-A further full run on the same databases, which compares against the renewed record, had not ended when this record was written.
+A third pass, ``make signoff`` again in the same clone after pulling 8ba74ea (the renewed record; no stage was redone), compares the top against the renewed record. It passed the partition again (``SIGNOFF PASS ldec_group: 30 passed``), and the top's DRC, slowed by a CI run beside it, had not ended 100 minutes in when this record was written, so its verdict is not given here.
 
 Own measurements
 ----------------
