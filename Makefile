@@ -217,8 +217,9 @@ ci: test-model fourstate measure-busy
 	$(MAKE) -j3 mutants-ldec_top mutants-ldec_group flow-ci THREADS=4 SIGNOFF_CORES=5
 	$(MAKE) early check-ldec_group THREADS=8 GROUP_VIEWS=detail_place
 
-# both levels from their routed databases in full, then the project's own measurements
-# the partition's sign-off runs while the top is built
+# both levels from their routed databases in full, then the project's own measurements;
+# the partition's sign-off runs while the top is built, and the top's only after it, since the top's lvs
+# takes the partition as clean from that run (started side by side, it found the run's folder emptied)
 signoff-%: build/%/final.gds
 	@mkdir -p build/signoff
 	rm -f build/signoff/$*.status
@@ -226,7 +227,8 @@ signoff-%: build/%/final.gds
 	echo $$? > build/signoff/$*.status
 
 signoff:
-	$(MAKE) -j2 signoff-ldec_group signoff-ldec_top
+	$(MAKE) -j2 signoff-ldec_group build/ldec_top/final.gds
+	$(MAKE) signoff-ldec_top
 	status=0; \
 	for level in $(LEVELS); do \
 	  tail -40 build/signoff/$$level.log; \
