@@ -219,7 +219,8 @@ ci: test-model fourstate measure-busy
 
 # both levels from their routed databases in full, then the project's own measurements;
 # the partition's sign-off runs while the top is built, and the top's only after it, since the top's lvs
-# takes the partition as clean from that run (started side by side, it found the run's folder emptied)
+# takes the partition as clean from that run (started side by side, it found the run's folder emptied);
+# the strict antenna reading of both GDS runs beside the top's sign-off
 signoff-%: build/%/final.gds
 	@mkdir -p build/signoff
 	rm -f build/signoff/$*.status
@@ -228,13 +229,13 @@ signoff-%: build/%/final.gds
 
 signoff:
 	$(MAKE) -j2 signoff-ldec_group build/ldec_top/final.gds
-	$(MAKE) signoff-ldec_top
 	status=0; \
+	$(MAKE) -j2 signoff-ldec_top measure-antenna || status=1; \
 	for level in $(LEVELS); do \
 	  tail -40 build/signoff/$$level.log; \
 	  [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) fourstate scan-flush measure || status=1; \
+	$(MAKE) fourstate scan-flush measure MEASURE_TARGETS="$(filter-out measure-antenna,$(MEASURE_TARGETS))" || status=1; \
 	$(MAKE) handoff-ldec_group handoff-ldec_top handoff-check || status=1; \
 	exit $$status
 

@@ -10,8 +10,12 @@ TOP_PARASITICS ?= extracted
 MEASURE_THREADS ?= 4
 MEASURE_TIMEOUT ?= 3600
 MEASURE_DIR ?= build/measure
+GROUP_GDS ?= build/ldec_group/final.gds
+TOP_GDS ?= build/ldec_top/final.gds
+ANTENNA_THREADS ?= 4
+MEASURE_TARGETS ?= measure-flat measure-clocks measure-hold measure-util measure-ir measure-busy measure-antenna
 
-export MEASURE_TIMEOUT MEASURE_THREADS
+export MEASURE_TIMEOUT MEASURE_THREADS ANTENNA_THREADS
 measure_env = PYTHON=$(PYTHON) GROUP_ODB=$(GROUP_ODB) TOP_ODB=$(TOP_ODB) GROUP_SIGNOFF=$(GROUP_SIGNOFF) \
   TOP_SIGNOFF=$(TOP_SIGNOFF) TOP_PARASITICS=$(TOP_PARASITICS) GROUP_LIB=$(GROUP_LIB) \
   GROUP_CLOCK_FIGURES=$(GROUP_CLOCK_FIGURES) GROUP_NETLIST=$(MEASURE_DIR)/ldec_group.v \
@@ -22,12 +26,13 @@ kit_models = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/,sg13g2_stdcell/verilog
   sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
   sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
 
-.PHONY: measure measure-netlists measure-flat measure-clocks measure-hold measure-util measure-ir measure-busy measure-selftest
+.PHONY: measure measure-netlists measure-flat measure-clocks measure-hold measure-util measure-ir measure-busy measure-antenna \
+  measure-selftest
 
 # every measurement runs, and the target fails afterwards if any of them failed
 measure:
 	status=0; \
-	for target in measure-flat measure-clocks measure-hold measure-util measure-ir measure-busy; do \
+	for target in $(MEASURE_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -80,6 +85,13 @@ measure-ir:
 	  $(call session,ir_ldec_group) openroad -exit -no_init scripts/measure/ir.tcl || status=1; \
 	MEASURE_LEVEL=ldec_top MEASURE_ODB=$(TOP_ODB) GROUP_IR_REPORT=$(MEASURE_DIR)/ir_ldec_group.txt \
 	  $(call session,ir_ldec_top) openroad -exit -no_init scripts/measure/ir.tcl || status=1; \
+	exit $$status
+
+# the kit's antenna deck read strictly on each level's GDS (about 20 minutes at the top)
+measure-antenna:
+	@status=0; \
+	$(call session,antenna_ldec_group) scripts/measure/antenna.sh ldec_group $(GROUP_GDS) || status=1; \
+	$(call session,antenna_ldec_top) scripts/measure/antenna.sh ldec_top $(TOP_GDS) || status=1; \
 	exit $$status
 
 $(MEASURE_DIR)/busy/sim: $(busy_sources)

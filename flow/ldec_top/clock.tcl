@@ -376,6 +376,7 @@ proc build_clock_tree {} {
   }
   puts "clock: $::clock_delays delay cells"
   block_diodes
+  sram_diodes
   detailed_placement -max_displacement $place_displacement
 }
 
@@ -558,4 +559,48 @@ proc block_diodes {} {
     }
   }
   puts "diodes: $count at partition pins and the gates they drive"
+}
+
+# The kit's antenna deck counts a driver that only a higher metal joins, and passes the block buffer's sram
+# inputs; the stricter reading of it in the closing notes found nine gates inside the srams at a ratio of
+# up to 277.6 against the 220 that may stand (r27), all on routed address, data and clock pins. Each sram
+# input that a cell drives gets a diode just outside the halo across the pin's edge; tied pins have none.
+proc sram_diodes {} {
+  global sram sram_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
+  set width [$diode getWidth]
+  set height [$diode getHeight]
+  set offset [expr {round(($sram_halo + 2.0) * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND}} continue
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [[$other getInst] getMaster] }
+      }
+      if {$driver eq "" || [string match sg13g2_tie* [$driver getName]]} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distances [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
+        [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+      switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+        0 { set target [list [expr {[$outline xMin] - $offset - $width}] [expr {$y - $height / 2}]] }
+        1 { set target [list [expr {[$outline xMax] + $offset}] [expr {$y - $height / 2}]] }
+        2 { set target [list [expr {$x - $width / 2}] [expr {[$outline yMin] - $offset - $height}]] }
+        3 { set target [list [expr {$x - $width / 2}] [expr {[$outline yMax] + $offset}]] }
+      }
+      set cell [odb::dbInst_create $block $diode "sram_diode_[incr count]"]
+      [$cell findITerm A] connect $net
+      $cell setLocation {*}$target
+      $cell setPlacementStatus PLACED
+    }
+  }
+  puts "diodes: $count at the srams' driven inputs"
 }

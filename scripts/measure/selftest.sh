@@ -71,4 +71,23 @@ expect_failure ir_cut_spef "typ_1p20V_25C.spef" \
 expect_failure busy_unreachable "BUSY_LATENCY FAIL" vvp -n "$MEASURE_WORK/busy/sim" +busy_on=17
 expect_failure busy_bar "at most 4," vvp -n "$MEASURE_WORK/busy/sim" +limit=4
 
+# the strict antenna deck on no GDS, and its report with a gate shape over 220 and a via marker
+expect_failure antenna_no_gds "is missing" env MEASURE_WORK=$dir scripts/measure/antenna.sh ldec_top $dir/none.gds
+cat > "$dir/over.lyrdb" <<'REPORT'
+<?xml version="1.0" encoding="utf-8"?>
+<report-database>
+ <categories/>
+ <items>
+  <item><category>'Ant.b_Metal2'</category><values><value>polygon: (10,20;10,20.13;11,20.13;11,20)</value>
+   <value>[#m2_ratio] float: 240.5</value><value>[#sum_m1_m2] float: 241.4</value></values></item>
+  <item><category>'Ant.d_Via1'</category><values><value>polygon: (30,40;30,40.13;31,40.13;31,40)</value></values></item>
+ </items>
+</report-database>
+REPORT
+expect_failure antenna_over "1 gate shapes over 220 and 1 markers of other rules" \
+  "${PYTHON:-python3}" scripts/measure/antenna_report.py ldec_top "$dir/over.lyrdb" "$dir/antenna.txt"
+echo "<report-database><items>" > "$dir/cut.lyrdb"
+expect_failure antenna_cut_report "does not parse" \
+  "${PYTHON:-python3}" scripts/measure/antenna_report.py ldec_top "$dir/cut.lyrdb" "$dir/antenna.txt"
+
 exit $status

@@ -66,12 +66,12 @@ The test command is `make ci`. On a clean clone of 7f350ed, with an empty HOME a
 | `make early` | sign-off's early checks on the placed partition and the top's netlist |
 | `make fourstate` | the four-state reset simulation in Icarus |
 | `make scan-flush` | a pattern shifted through every chain of both routed levels, against each chain's traced length |
-| `make measure` | flat timing, the clock report, hold-buffer area, utilization, IR drop per rail and busy latency |
+| `make measure` | flat timing, the clock report, hold-buffer area, utilization, IR drop per rail, busy latency and the strict antenna reading |
 | `make measure-selftest`, `make scan-selftest` | each own check run on a bad input, which it must fail |
 | `make model` | the page manager's Murphi models (needs rumur; not in CI) |
 | `make images` | the layout pictures in doc/images: placed and routed levels, cells coloured by unit, the top's clock tree |
 
-The targets that sign-off does not judge are measured on the routed levels by `make measure`, which writes its figures to build/measure and fails if any target is missed: `measure-flat` (setup and hold through both levels in both modes at the slow and fast corners, and the worst path through each port group of the partitions), `measure-clocks` (flat insertion and skew, the partition's insertion alone, and the clock report build/measure/clock_report.txt), `measure-hold`, `measure-util`, `measure-ir` (static drop per rail and level) and `measure-busy`. The method is in runs/r08_measurements.rst.
+The targets that sign-off does not judge are measured on the routed levels by `make measure`, which writes its figures to build/measure and fails if any target is missed: `measure-flat` (setup and hold through both levels in both modes at the slow and fast corners, and the worst path through each port group of the partitions), `measure-clocks` (flat insertion and skew, the partition's insertion alone, and the clock report build/measure/clock_report.txt), `measure-hold`, `measure-util`, `measure-ir` (static drop per rail and level), `measure-busy` and `measure-antenna` (the kit's antenna deck read strictly, as the sign-off tool's closing notes give it, on each level's GDS: only a diode protects a gate, and no gate shape may exceed a ratio of 220; about 20 minutes at the top). The method is in runs/r08_measurements.rst.
 
 Tools: the installed `signoff` command is the project's sign-off, and the project writes none of its checks. The flow uses OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout's Python module and the IHP SG13G2 kit under `$PDK_ROOT`. `pytest` runs the reference model's tests.
 
