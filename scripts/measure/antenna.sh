@@ -6,12 +6,14 @@
 set -uo pipefail
 level=$1
 gds=$2
-work=$MEASURE_WORK/antenna
+# KLayout reads a relative report path from the GDS's folder, so every path is made absolute
+work=$(realpath -m "$MEASURE_WORK/antenna")
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 deck=$deck_dir/antenna.drc
 mkdir -p "$work"
 [ -s "$deck" ] || { echo "antenna: the kit's deck $deck is missing"; exit 2; }
 [ -s "$gds" ] || { echo "antenna: the GDS '$gds' is missing"; exit 2; }
+gds=$(realpath "$gds")
 
 # the deck is edited at run time from the kit's; each edit must take exactly where the kit's deck has it
 strict=$work/strict.drc
@@ -33,9 +35,9 @@ rm -f "$report"
 klayout -b -r "$strict" -rd input="$gds" -rd topcell="$level" -rd report="$report" \
   -rd threads="${ANTENNA_THREADS:-4}" > "$work/$level.log" 2>&1
 status=$?
-if [ $status -ne 0 ]; then
-  tail -5 "$work/$level.log"
-  echo "antenna: the deck stopped with exit $status, see $work/$level.log"
+if [ $status -ne 0 ] || grep -q '^ERROR' "$work/$level.log"; then
+  grep -m3 '^ERROR' "$work/$level.log" || tail -5 "$work/$level.log"
+  echo "antenna: the deck stopped with exit $status or an error, see $work/$level.log"
   exit 2
 fi
 "${PYTHON:-python3}" scripts/measure/antenna_report.py "$level" "$report" "${MEASURE_REPORT:-$work/$level.txt}"
