@@ -288,6 +288,6 @@ The figures below come from ``make signoff`` on a clean checkout of d6b70fe (run
      - ``sg13g2_buf_1`` to ``sg13g2_buf_8``, the previous partition's output buffer on a ring hop, and flip-flops straight on ``out_ready`` and one ``busy_in``
      - timed flat
 
-The clock rows are r18's. In the release run r27 (runs/r27_release.rst) P is 1.828 ns at the slow corner alone (1.764 ns stated, 1.821 to 1.825 ns flat) and 0.767 ns at the fast corner (0.798 ns stated), the partition's sinks spread 0.427 ns slow and 0.166 ns fast, its SRAMs lead its flops by 0.066 ns slow, and T is 2.481 to 2.539 ns: every P and T figure is met, and the spread is counted in the flat skew of 0.708 ns, which is met.
+The clock rows are r18's. In the release run r28 (runs/r28_release.rst) P is 1.828 ns at the slow corner alone (1.764 ns stated, 1.822 to 1.826 ns flat) and 0.767 ns at the fast corner (0.798 ns stated), the partition's sinks spread 0.427 ns slow and 0.166 ns fast, its SRAMs lead its flops by 0.066 ns slow, and T is 2.479 to 2.533 ns: every P and T figure is met, and the spread is counted in the flat skew of 0.682 ns, which is met. The top's flops' mean arrives 0.134 ns after the partitions' flops' mean on average (0.108 to 0.163 ns by partition), within the 0.15 ns of T + P.
 
 The top's sign-off times the partitions by their Liberty views, and those of r18 place the partition's outputs earlier than its own extracted timing does: ``out_data[12]`` comes 1.64 ns after the clock pin at the slow corner with 20 fF in the view, against 2.43 to 2.75 ns in the partition's netlist, and 0.70 ns against 1.04 to 1.19 ns at the fast corner. The views' clock insertion is 1.06 to 1.33 ns at the slow corner against a P of 2.18 ns. The top's sign-off slack at the partition boundary therefore does not confirm these budgets, and the flat column does.

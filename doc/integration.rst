@@ -227,11 +227,11 @@ The ring runs on ``ring_clk`` from ``ring_in`` at the west edge through the top'
 Power
 -----
 
-The supply pins are full-width TopMetal2 straps, 2.2 um wide: 22 for VDD at y = 55.18 + 75.6 k um, k from 0 to 21, and 23 for VSS at y = 17.38 + 75.6 k um, k from 0 to 22 (release run, 6aa9597). The chip's grid must join every strap. The specification's static drop of 3% per rail is taken up inside the block, 1.5% in the partitions and 1.5% in the top, measured from these pins as ideal supplies, so the drop in the chip's grid ahead of the pins is the chip's own and comes on top. In the release run (r27) the partition dropped 0.518% on VDD and 0.344% on VSS, and the top 1.025% and 1.008% (``make measure``, power of 340.1 mW at the typical corner), so the block's two levels together stay under 1.6% on either rail. The ``workload`` run draws 129.9 mW at the typical corner, with each partition at 22.5 mW.
+The supply pins are full-width TopMetal2 straps, 2.2 um wide: 22 for VDD at y = 55.18 + 75.6 k um, k from 0 to 21, and 23 for VSS at y = 17.38 + 75.6 k um, k from 0 to 22 (release run, 6aa9597). The chip's grid must join every strap. The specification's static drop of 3% per rail is taken up inside the block, 1.5% in the partitions and 1.5% in the top, measured from these pins as ideal supplies, so the drop in the chip's grid ahead of the pins is the chip's own and comes on top. In the release run (r28) the partition dropped 0.518% on VDD and 0.344% on VSS, and the top 0.967% on each (``make measure``, power of 340.0 mW at the typical corner), so the block's two levels together stay under 1.5% on either rail. The ``workload`` run draws 129.9 mW at the typical corner, with each partition at 22.5 mW.
 
 Open items
 ----------
 
-Both levels are signed off on the databases of the release run, ``make signoff`` on 7f350ed (runs/r27_release.rst), and every one of the project's own measurements is met; signoff/pending is empty. Known and listed there: a stricter copy of the kit's antenna deck than sign-off's reads 9 gates inside the block buffer's SRAMs above an antenna ratio of 220 (up to 277.6), which sign-off and the flow do not see, since the SRAM's abstract carries no antenna figures; and the top's registers arrive 0.24 ns after the partitions' on average, against the plan's 0.15 ns.
+Both levels are signed off in one release run, ``make signoff`` from a clean checkout of 62bf73c (runs/r28_release.rst), and every one of the project's own measurements is met on its databases; signoff/pending is empty. The kit's antenna deck read strictly (``make measure-antenna``) puts no gate over a ratio of 220 at either level: each block-buffer SRAM input that a cell drives has a diode beside it, and the worst gate, 210.2, is inside the partition. Known and listed there: the earliest block-buffer SRAM clock pin leads the top's flops' mean by 0.168 ns, against the plan's 0.15 ns, with hold met at sign-off and flat.
 
 Flat hold is met at both corners, and so is the top's hold at sign-off. The partition's Liberty views are timed on its extracted wires read back, as the hand-off views are. Those written before 0af9358 were not, and put the partition's outputs 0.7 to 1.0 ns early.

@@ -188,7 +188,7 @@ The outline below is fixed at RTL freeze. The floorplan scripts derive it from t
 
 The partition's scan netlist has 590,631 um2 of standard cells, which at the starting utilization of 52% need 1,135,829 um2. The two page-buffer SRAMs (685.49 x 219.77 um each, stacked with 6 um halos) take a keep-out of 324,115 um2 in whole rows. The core of 1,459,944 um2 is cut at a height of 1.44 times its width and rounded out to the placement grid, and a margin of about 15 um surrounds it.
 
-The top places the four partitions in R0 along the south edge, 60 um from the west end of the core and 39.84 um apart, above a link strip of 18.90 um. Below the partitions' 10 um halo the strip keeps two rows for the buffers and diodes of the link ports, which the top needs at each port. East of them come a gap of 120 um, the block buffer of four SRAM columns on their side in two rows (about 1,091 um wide, with two 96 um pin channels) and an east column of 120 um. The channels and the column carry every net of the block buffer, since the SRAMs block Metal1 to Metal4. The north strip holds the top's 509,636 um2 of cells at its minimum depth of 176 um, which the buses that run east over the partitions need (477 nets cross it between the third and the fourth partition, and 120 um held 389 of them at global route). At 50% utilization the cells need less room than the strip, the gap and the columns give. A margin of about 20 um surrounds the core on the north, east and west. On the south it is 3.78 um, since the link strip took the rest of it and 3.78 um of the north strip when the outline was already fixed.
+The top places the four partitions in R0 along the south edge, 60 um from the west end of the core and 39.84 um apart, above a link strip of 18.90 um. Below the partitions' 10 um halo the strip keeps two rows for the buffers and diodes of the link ports, which the top needs at each port. East of them come a gap of 120 um, the block buffer of four SRAM columns on their side in two rows (about 1,091 um wide, with two 96 um pin channels) and an east column of 120 um. The channels and the column carry every net of the block buffer, since the SRAMs block Metal1 to Metal4. Each SRAM input that a cell drives has an antenna diode in the channel beside its pin (runs/r28_release.rst). The north strip holds the top's 509,636 um2 of cells at its minimum depth of 176 um, which the buses that run east over the partitions need (477 nets cross it between the third and the fourth partition, and 120 um held 389 of them at global route). At 50% utilization the cells need less room than the strip, the gap and the columns give. A margin of about 20 um surrounds the core on the north, east and west. On the south it is 3.78 um, since the link strip took the rest of it and 3.78 um of the north strip when the outline was already fixed.
 
 .. list-table::
    :header-rows: 1

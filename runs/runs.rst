@@ -526,3 +526,33 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 720,418
      - r27_release.rst
+   * - Top with diodes at the block-buffer SRAM inputs, trial on r27's partition (d1c1020 and the diode change)
+     - ``ldec_top``
+     - sign-off, PASS
+     - +0.115
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 723,394
+     - r28_release.rst
+   * - Release, one ``make signoff`` from a clean checkout (62bf73c)
+     - ``ldec_group``
+     - sign-off, PASS
+     - +0.567
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 681,570
+     - r28_release.rst
+   * - Release, one ``make signoff`` from a clean checkout (62bf73c)
+     - ``ldec_top``
+     - sign-off, PASS
+     - +0.115
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 723,394
+     - r28_release.rst

@@ -8,34 +8,35 @@ The routed top of the release run: the four partitions along the south edge abov
 
 ## Status
 
-The release run is `make signoff` from a clean checkout of 7f350ed (runs/r27_release.rst). The partition is signed off in it: `SIGNOFF PASS ldec_group: 30 passed`. The top passed every check in it but `record`, since one recorded figure (the count of endpoints under timing exceptions, 242 against 244) had moved with the change. A run of the same databases with `--record` renewed runs/signoff.csv and gave `SIGNOFF PASS ldec_top: 30 passed` with the same figures; a further full run that compares against the renewed record had not ended when this was written.
+The release run is one `make signoff` from a clean checkout of 62bf73c (runs/r28_release.rst). Both levels are signed off in it: `SIGNOFF PASS ldec_group: 30 passed` and `SIGNOFF PASS ldec_top: 31 passed`, record included. Every one of the project's own measurements is met on its databases, and signoff/pending is empty. The run's exit status was 2 for one reason only: the new strict antenna measurement wrote its report to a path that KLayout read from the GDS's folder, so it found no report; with that mended (12481b4) it passed on the same GDS of both levels.
 
-Every one of the project's own measurements is met on the release databases, and signoff/pending is empty. The partition's insertion P is 1.828 ns at the slow corner (2.153 ns in r26), after its clock stage took the change of runs/r24_group_insertion.rst; the top now clocks each SRAM's capture registers no earlier than the SRAM, buffers drivers that stay over their capacitance limit after repair, and reads its constraints after the parasitics in its repair stage, so that its port budgets count from the register that sign-off takes.
+The top now places a diode beside each block-buffer SRAM input that a cell drives. A stricter reading of the kit's antenna deck, from the sign-off tool's closing notes, had put nine gates inside those SRAMs over a ratio of 220 in r27 (up to 277.6). In this run no SRAM gate is over 200, and `make measure-antenna` now judges that reading at both levels. `make signoff` starts the top's sign-off only once the partition's has ended, since the top's lvs takes the partition as clean from that run.
 
-Listed and open: a stricter copy of the kit's antenna deck than sign-off's reads 9 gates inside the block buffer's SRAMs above a ratio of 220 (up to 277.6), which neither the flow nor sign-off sees (runs/r27_release.rst); the top's registers arrive 0.24 ns after the partitions' on average against the plan's 0.15 ns, and the partition's sinks spread 0.427 ns against its 0.35 ns (both within the flat skew, which is met); the testbench's time (52 s in r23 against its own 40 s budget) was not measured again.
+Listed and open: the earliest block-buffer SRAM clock pin leads the top's flops' mean by 0.168 ns against the plan's 0.15 ns, and the partition's sinks spread 0.427 ns against its 0.35 ns (both within the flat skew, which is met). The partition's two gates at 210.2 and 200.2 in the strict antenna reading are within the 220 that may stand. The bench's time is 39.7 s against its 40 s budget, with little margin on a loaded machine.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r27 (7f350ed) |
-| Partition size | about 16,000 cells | 24,872 cells at synthesis at `BYTE_FIFO_DEPTH` = 8 | r27 (7f350ed) |
-| Top's own logic | about 12,000 cells | 16,008 cells at synthesis | r27 (7f350ed) |
-| Setup and hold, sign-off, partition | no negative slack | +0.567 ns and +0.060 ns, SIGNOFF PASS | r27 (7f350ed) |
-| Setup and hold, sign-off, top | no negative slack | +0.085 ns and +0.049 ns, SIGNOFF PASS in the recording run | r27 (7f350ed) |
-| Slew and capacitance, top | within the limits | met | r27 (7f350ed) |
-| Flat setup through both levels | no negative slack | +0.085 ns slow, +2.624 ns fast | r27 (7f350ed) |
-| Flat hold through both levels | no negative slack | +0.169 ns slow, +0.031 ns fast | r27 (7f350ed) |
-| Flat clock insertion, slow corner | at most 5.1 ns | 4.828 ns | r27 (7f350ed) |
-| Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.708 ns slow, 0.403 ns fast | r27 (7f350ed) |
-| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 1.828 ns, 0.064 ns from the stated 1.764 ns | r27 (7f350ed) |
-| Clock slew at typical | at most 150 ps | met at every clock pin | r27 (7f350ed) |
-| Hold buffers | under 10% of cell area | 0.77% partition, 6.53% top, 1.98% in all | r27 (7f350ed) |
-| Static IR drop, each rail, each level | 1.5% | partition 0.52% VDD, 0.34% VSS; top 1.03% VDD, 1.01% VSS | r27 (7f350ed) |
-| Busy latency | within 6 cycles | 5 cycles on and off | r27 (7f350ed) |
-| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r27 (7f350ed) |
-| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r27 (7f350ed) |
-| Coverage, lines and branches | 90% | 99.2% and 98.2% at the top, 99.0% and 97.8% in the partition | r27 (7f350ed) |
-| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r27 (7f350ed) |
-| Testbench time | 40 s, the bench's own budget | 52 s (open) | r23 (6aa9597) |
+| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r28 (62bf73c) |
+| Partition size | about 16,000 cells | 24,872 cells at synthesis at `BYTE_FIFO_DEPTH` = 8 | r28 (62bf73c) |
+| Top's own logic | about 12,000 cells | 16,008 cells at synthesis | r28 (62bf73c) |
+| Setup and hold, sign-off, partition | no negative slack | +0.567 ns and +0.060 ns, SIGNOFF PASS | r28 (62bf73c) |
+| Setup and hold, sign-off, top | no negative slack | +0.115 ns and +0.050 ns, SIGNOFF PASS | r28 (62bf73c) |
+| Slew and capacitance, top | within the limits | met | r28 (62bf73c) |
+| Flat setup through both levels | no negative slack | +0.115 ns slow, +2.719 ns fast | r28 (62bf73c) |
+| Flat hold through both levels | no negative slack | +0.118 ns slow, +0.050 ns fast | r28 (62bf73c) |
+| Flat clock insertion, slow corner | at most 5.1 ns | 4.713 ns | r28 (62bf73c) |
+| Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.682 ns slow, 0.310 ns fast | r28 (62bf73c) |
+| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 1.828 ns, 0.064 ns from the stated 1.764 ns | r28 (62bf73c) |
+| Clock slew at typical | at most 150 ps | met at every clock pin | r28 (62bf73c) |
+| Hold buffers | under 10% of cell area | 0.77% partition, 6.50% top, 1.97% in all | r28 (62bf73c) |
+| Static IR drop, each rail, each level | 1.5% | partition 0.52% VDD, 0.34% VSS; top 0.97% VDD, 0.97% VSS | r28 (62bf73c) |
+| Busy latency | within 6 cycles | 5 cycles on and off | r28 (62bf73c) |
+| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r28 (62bf73c) |
+| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r28 (62bf73c) |
+| Coverage, lines and branches | 90% | 99.2% and 98.2% at the top, 99.0% and 97.8% in the partition | r28 (62bf73c) |
+| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r28 (62bf73c) |
+| Antenna, the kit's deck read strictly | a ratio up to 220 may stand | worst 210.2 at both levels, no block-buffer SRAM gate over 200 | r28 (62bf73c, 12481b4's script) |
+| Testbench time | 40 s, the bench's own budget | 39.7 s at the top, 34.1 s in the partition (RTL simulation at sign-off) | r28 (62bf73c) |
 
 ## RTL freeze
 
@@ -50,7 +51,7 @@ The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a re
 
 ## Building and testing
 
-The test command is `make ci`. On a clean clone of 7f350ed, with an empty HOME and the system's python3 first on the path, `.ci/run` passed in 16 min 43 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. On a clean clone of 62bf73c, with an empty HOME, `.ci/run` passed in 16 min 55 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
