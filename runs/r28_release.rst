@@ -25,7 +25,7 @@ Fix
 
 - ``sram_diodes`` in ``flow/ldec_top/clock.tcl`` puts an ``sg13g2_antennanp`` beside each SRAM input whose net a cell drives, 2 um outside the 10 um halo across the pin's edge, before the clock stage's last legalisation; tied pins get none. The clock stage placed 458 in this run (r27's final database has 448 driven SRAM inputs, so repair after the clock stage changes a few of them). Each adds 1.1 fF to its net.
 - ``make measure-antenna`` (``scripts/measure/antenna.sh`` and ``antenna_report.py``) writes the strict deck at run time from the kit's, checks that each of its three edits took, runs it on each level's GDS and fails on any gate shape over 220, on any marker of another rule, and on a report that does not parse. ``make signoff`` runs it beside the top's sign-off. The deck itself is not committed.
-- ``make measure-selftest`` gains three cases: no GDS, a report with a shape at 241.4 and a via marker, and a report cut short. Each failed for its reason in a run of the three cases alone; the whole selftest was not run, since it needs a sign-off run's parasitics. The report script also failed on r27's own report (``18 gate shapes over 220``, worst 277.6).
+- ``make measure-selftest`` gains three cases: no GDS, a report with a shape at 241.4 and a via marker, and a report cut short. Each failed for its reason in a run of the three cases alone; the whole selftest was not run, since it needs a sign-off run's parasitics. The whole measurement (12481b4's ``antenna.sh`` through the session wrapper of ``make measure``, four threads) failed on r27's top GDS as it must: ``antenna ldec_top: 18 gate shapes over 220 and 0 markers of other rules``, worst 277.6.
 - The measurement first wrote its report path relative to the build folder, which KLayout reads from the GDS's folder: in this release run both levels' readings ran to the end and then failed for want of the report. 12481b4 makes the paths absolute and fails on an ``ERROR`` line of the deck's log too.
 
 Trial
