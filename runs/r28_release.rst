@@ -13,7 +13,7 @@ That pass ran ``make signoff`` again in the clone of r27's release with no stage
    ERROR lvs          11 of 12 items passed, 826 s
            error inside/ldec_group: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
 
-The top's ``lvs`` takes the partition as a black box only when an earlier run under build/signoff passed drc and lvs on the same GDS (``signoff help decks``). The partition's run empties its folder when it starts; the top reached ``lvs`` 826 s in, at about 10:53, and the partition's run wrote its report at 11:05. In r27's first and second passes the top's flow took an hour after the partition's sign-off had started, so the race did not show. The session ended during the top's DRC, so the pass gave no verdict at all. d1c1020 makes ``make signoff`` run the partition's sign-off beside the top's flow, and the top's sign-off only after both.
+The top's ``lvs`` takes the partition as a black box only when an earlier run under build/signoff passed drc and lvs on the same GDS (``signoff help decks``). The partition's run empties its folder when it starts; the top reached ``lvs`` 826 s in, at about 10:53, and the partition's run wrote its report at 11:05. In r27's first and second passes the top's flow took an hour after the partition's sign-off had started, so the race did not show. The run was stopped during the top's DRC, so the pass gave no verdict at all. d1c1020 makes ``make signoff`` run the partition's sign-off beside the top's flow, and the top's sign-off only after both.
 
 Cause of the antenna gates
 --------------------------
