@@ -439,8 +439,8 @@ Registers are 32 bits wide; unused bits read zero and ignore writes. A write to 
    * - 0x00
      - ``ID``
      - RO
-     - 0x4C440000
-     - Identification.
+     - 0x4C440001
+     - Identification. Bits 7:0 are the revision of the top: 0x00 in release 1.0, 0x01 from release 1.1.
    * - 0x01
      - ``BLOCK_TIMEOUT``
      - RW
@@ -466,8 +466,17 @@ Registers are 32 bits wide; unused bits read zero and ignore writes. A write to 
      - RO, write clears
      - 0
      - Bits 15:0, cycles with ``host_valid`` high and ``host_ready`` low, saturating.
+   * - 0x06
+     - ``PEAK_BLOCKS``
+     - RO, write sets
+     - 0
+     - Bits 4:0, the largest number of blocks in use (as ``STATUS`` bits 4:0 give it) since the core reset or since the last write to this register. A write sets it to the present blocks in use. From release 1.1.
+
+Every top register but ``PEAK_BLOCKS`` is in release 1.0, where address 0x06 returns status 3 and ``ID`` reads 0x4C440000. Software tells the releases apart by ``ID`` bits 7:0. The group registers and their ``ID`` are the same in both.
 
 Where counter events and a register access meet in one cycle, a read returns the value before the events, and a clear leaves the counter at the number of events in that cycle. ``TRUNCATED`` and ``LOST_CHUNKS`` can count two events of one link in a cycle, one from the link unit and one from the stitching unit.
+
+``PEAK_BLOCKS`` follows blocks in use one cycle late. A read in cycle t returns the largest blocks in use of the cycles from the last write (or from the end of the core reset) to t - 1, so a change of blocks in use in the read's own cycle shows only from the next access. A write in cycle t sets it to blocks in use as ``STATUS`` would read in cycle t, that is, before any change in that cycle. A rise in that same cycle is taken one cycle later, so from cycle t + 2 it holds the largest blocks in use from cycle t on. A reset of ``clk`` alone clears it to 0 together with the block buffer. A reset of ``ring_clk`` alone leaves it and its tracking untouched. An access in the first cycles after either reset ends follows the same rules, with a frame lost to a ``ring_clk`` reset performing no access.
 
 Scan
 ----
