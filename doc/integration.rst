@@ -1,7 +1,7 @@
 grudziadz-ldec integration notes
 ================================
 
-grudziadz-ldec is delivered as one hard block, ``ldec_top``, a rectangle of 5692.80 x 1704.78 um with its long side south. It holds the four link-group partitions ``u_group0`` to ``u_group3`` along the south edge, the block buffer at the east end and the top's own logic in a north strip. The ports and registers are specified in the interface document. These notes give what the chip around the block must provide and what it can rely on. The block is not signed off yet, and the open items at the end say where it falls short.
+grudziadz-ldec is delivered as one hard block, ``ldec_top``, a rectangle of 5692.80 x 1704.78 um with its long side south. It holds the four link-group partitions ``u_group0`` to ``u_group3`` along the south edge, the block buffer at the east end and the top's own logic in a north strip. The ports and registers are specified in the interface document. These notes give what the chip around the block must provide and what it can rely on. Release 1.0 (commit dce7bcc) is signed off at both levels, and the open items at the end list where it stays short of the plan.
 
 Hand-off views
 --------------
@@ -74,29 +74,29 @@ Clocks
 
 ``clk`` enters at the north-west pin, where the chip's clock source sits, and runs as a placed trunk along the north strip to a tap above the middle of the partition row. From there a balanced split reaches the four partition clock pins, and a tree of regions feeds the top's own flip-flops and SRAMs, delayed to arrive with the partitions' flip-flops. ``ring_clk`` has its own small tree from the west pin. The block is timed with no source latency at its clock pins and with an ``sg13g2_buf_4`` driving each of them.
 
-.. list-table:: Clock arrival from the pin, release run (7f350ed)
+.. list-table:: Clock arrival from the pin, flat clock report of r28 (62bf73c)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - ``clk``, mean at the top's registers
-     - 4.570 ns
-     - 2.007 ns
+     - 4.465 ns
+     - 1.962 ns
    * - ``clk`` at the partition clock pins (T)
-     - 2.481 to 2.539 ns
-     - 1.094 to 1.135 ns
+     - 2.479 to 2.533 ns
+     - 1.090 to 1.127 ns
    * - ``clk``, latest sink, flat
-     - 4.828 ns
-     - 2.190 ns
+     - 4.713 ns
+     - 2.073 ns
    * - ``clk``, flat skew with the SRAMs
-     - 0.708 ns
-     - 0.403 ns
+     - 0.682 ns
+     - 0.310 ns
    * - ``ring_clk``, mean at the top's registers
-     - 2.399 ns
-     - 1.032 ns
+     - 2.402 ns
+     - 1.033 ns
 
-The port budgets count from the mean arrival at the top's registers, so the chip sees each port's timing shifted by that arrival, as the Liberty views give it. The latest sink meets the specification's 5.1 ns and the skew its 0.8 ns at both corners.
+The port budgets count from the mean arrival at the top's registers, so the chip sees each port's timing shifted by that arrival, as the Liberty views give it. The latest sink meets the specification's 5.1 ns and the skew its 0.8 ns at both corners. The release run of 1.0 (r29, dce7bcc) gave the same latest sink at the slow corner and the same skew at both corners.
 
 Timing
 ------
@@ -227,11 +227,18 @@ The ring runs on ``ring_clk`` from ``ring_in`` at the west edge through the top'
 Power
 -----
 
-The supply pins are full-width TopMetal2 straps, 2.2 um wide: 22 for VDD at y = 55.18 + 75.6 k um, k from 0 to 21, and 23 for VSS at y = 17.38 + 75.6 k um, k from 0 to 22 (release run, 6aa9597). The chip's grid must join every strap. The specification's static drop of 3% per rail is taken up inside the block, 1.5% in the partitions and 1.5% in the top, measured from these pins as ideal supplies, so the drop in the chip's grid ahead of the pins is the chip's own and comes on top. In the release run (r28) the partition dropped 0.518% on VDD and 0.344% on VSS, and the top 0.967% on each (``make measure``, power of 340.0 mW at the typical corner), so the block's two levels together stay under 1.5% on either rail. The ``workload`` run draws 129.9 mW at the typical corner, with each partition at 22.5 mW.
+The supply pins are full-width TopMetal2 straps, 2.2 um wide: 22 for VDD at y = 55.18 + 75.6 k um, k from 0 to 21, and 23 for VSS at y = 17.38 + 75.6 k um, k from 0 to 22 (r23, 6aa9597). The chip's grid must join every strap. The specification's static drop of 3% per rail is taken up inside the block, 1.5% in the partitions and 1.5% in the top, measured from these pins as ideal supplies, so the drop in the chip's grid ahead of the pins is the chip's own and comes on top. In release 1.0 (r29) the partition dropped 0.518% on VDD and 0.344% on VSS, and the top 0.967% on each, as in r28 (``make measure``, power of 340.0 mW at the typical corner in r28), so the block's two levels together stay under 1.5% on either rail. The ``workload`` run draws 129.9 mW at the typical corner, with each partition at 22.5 mW.
 
 Open items
 ----------
 
-Both levels are signed off in one release run, ``make signoff`` from a clean checkout of 62bf73c (runs/r28_release.rst), and every one of the project's own measurements is met on its databases; signoff/pending is empty. The kit's antenna deck read strictly (``make measure-antenna``) puts no gate over a ratio of 220 at either level: each block-buffer SRAM input that a cell drives has a diode beside it, and the worst gate, 210.2, is inside the partition. Known and listed there: the earliest block-buffer SRAM clock pin leads the top's flops' mean by 0.168 ns, against the plan's 0.15 ns, with hold met at sign-off and flat.
+One ``make signoff`` from a clean checkout of dce7bcc (runs/r29_release_1_0.rst) signed off both levels of release 1.0 and exited with status 0, with the figures of r28 on 62bf73c (runs/r28_release.rst). Every one of the project's own measurements is met, and signoff/pending is empty. The kit's antenna deck read strictly (``make measure-antenna``) puts no gate over a ratio of 220 at either level. Each block-buffer SRAM input that a cell drives has a diode beside it, and the worst gate, 210.2, is inside the partition.
+
+Known and listed in r28, and open in 1.0:
+
+- The earliest block-buffer SRAM clock pin leads the top's flops' mean by 0.168 ns, against the plan's 0.15 ns. Hold at those SRAMs is met at sign-off and flat.
+- The partition's sinks spread 0.427 ns at the slow corner, against the plan's 0.35 ns. The flat skew, which counts the spread, is met.
+- The partition's two gates at 210.2 and 200.2 in the strict antenna reading are over the deck's 200 and within the 220 that may stand.
+- The testbench's run time is close to its 40 s budget (39.7 s at the top in r28).
 
 Flat hold is met at both corners, and so is the top's hold at sign-off. The partition's Liberty views are timed on its extracted wires read back, as the hand-off views are. Those written before 0af9358 were not, and put the partition's outputs 0.7 to 1.0 ns early.

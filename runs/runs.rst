@@ -556,3 +556,23 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 723,394
      - r28_release.rst
+   * - Release 1.0, one ``make signoff`` from a clean checkout (dce7bcc)
+     - ``ldec_group``
+     - sign-off, PASS
+     - +0.567
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 
+     - r29_release_1_0.rst
+   * - Release 1.0, one ``make signoff`` from a clean checkout (dce7bcc)
+     - ``ldec_top``
+     - sign-off, PASS
+     - +0.115
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 
+     - r29_release_1_0.rst

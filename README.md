@@ -4,39 +4,41 @@ grudziadz-ldec is a 24-link 8b/10b front-end link decoder for a detector readout
 
 ![ldec_top after routing, cells coloured by unit](doc/images/ldec_top_units.png)
 
-The routed top of the release run: the four partitions along the south edge above the link strip, the block buffer's eight SRAMs at the east end, and the top's own cells, coloured by unit, in the north strip, the gap and the bank's channels. doc/images also holds the partition by unit (ldec_group_units.png) and the top's `clk` tree from the north-west pin (ldec_top_clock.png).
+The routed top of r28: the four partitions along the south edge above the link strip, the block buffer's eight SRAMs at the east end, and the top's own cells, coloured by unit, in the north strip, the gap and the bank's channels. doc/images also holds the partition by unit (ldec_group_units.png) and the top's `clk` tree from the north-west pin (ldec_top_clock.png).
 
 ## Status
 
-The release run is one `make signoff` from a clean checkout of 62bf73c (runs/r28_release.rst). Both levels are signed off in it: `SIGNOFF PASS ldec_group: 30 passed` and `SIGNOFF PASS ldec_top: 31 passed`, record included. Every one of the project's own measurements is met on its databases, and signoff/pending is empty. The run's exit status was 2 for one reason only: the new strict antenna measurement wrote its report to a path that KLayout read from the GDS's folder, so it found no report; with that mended (12481b4) it passed on the same GDS of both levels.
+Release 1.0 is commit dce7bcc. One `make signoff THREADS=8 SIGNOFF_CORES=6` from a clean checkout of it, run as a new user would with an empty build folder and an empty HOME, took 2 h 30 min and exited with status 0 (runs/r29_release_1_0.rst). Both levels are signed off in it, with `SIGNOFF PASS ldec_group: 29 passed` and `SIGNOFF PASS ldec_top: 30 passed`. The check `lock` is not applicable in such a clone, as in CI, since no locked limits stand beside it. The project's own checks passed too: `FOURSTATE PASS`, `SCAN PASS 5 chains`, `SCAN PASS 25 chains`, `BUSY_LATENCY PASS: 5 and 5 cycles` and the strict antenna reading at both levels. signoff/pending is empty. dce7bcc differs from 62bf73c, which r28 signed off (runs/r28_release.rst), only in the paths of the antenna measurement (12481b4) and in text, and the run repeated r28's timing, clock, IR-drop, antenna and hand-off figures to the last digit.
 
-The top now places a diode beside each block-buffer SRAM input that a cell drives. A stricter reading of the kit's antenna deck, from the sign-off tool's closing notes, had put nine gates inside those SRAMs over a ratio of 220 in r27 (up to 277.6). In this run no SRAM gate is over 200, and `make measure-antenna` now judges that reading at both levels. `make signoff` starts the top's sign-off only once the partition's has ended, since the top's lvs takes the partition as clean from that run.
+The top places a diode beside each block-buffer SRAM input that a cell drives. A stricter reading of the kit's antenna deck, from the sign-off tool's closing notes, had put nine gates inside those SRAMs over a ratio of 220 in r27 (up to 277.6). `make measure-antenna` judges that reading at both levels, and `make signoff` starts the top's sign-off only once the partition's has ended, since the top's lvs takes the partition as clean from that run.
 
 Listed and open: the earliest block-buffer SRAM clock pin leads the top's flops' mean by 0.168 ns against the plan's 0.15 ns, and the partition's sinks spread 0.427 ns against its 0.35 ns (both within the flat skew, which is met). The partition's two gates at 210.2 and 200.2 in the strict antenna reading are within the 220 that may stand. The bench's time is 39.7 s against its 40 s budget, with little margin on a loaded machine.
 
+Release 1.1, a functional ECO on the routed top of 1.0 that adds the `PEAK_BLOCKS` register, is being made.
+
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r28 (62bf73c) |
-| Partition size | about 16,000 cells | 24,872 cells at synthesis at `BYTE_FIFO_DEPTH` = 8 | r28 (62bf73c) |
-| Top's own logic | about 12,000 cells | 16,008 cells at synthesis | r28 (62bf73c) |
-| Setup and hold, sign-off, partition | no negative slack | +0.567 ns and +0.060 ns, SIGNOFF PASS | r28 (62bf73c) |
-| Setup and hold, sign-off, top | no negative slack | +0.115 ns and +0.050 ns, SIGNOFF PASS | r28 (62bf73c) |
-| Slew and capacitance, top | within the limits | met | r28 (62bf73c) |
-| Flat setup through both levels | no negative slack | +0.115 ns slow, +2.719 ns fast | r28 (62bf73c) |
-| Flat hold through both levels | no negative slack | +0.118 ns slow, +0.050 ns fast | r28 (62bf73c) |
-| Flat clock insertion, slow corner | at most 5.1 ns | 4.713 ns | r28 (62bf73c) |
-| Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.682 ns slow, 0.310 ns fast | r28 (62bf73c) |
-| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 1.828 ns, 0.064 ns from the stated 1.764 ns | r28 (62bf73c) |
-| Clock slew at typical | at most 150 ps | met at every clock pin | r28 (62bf73c) |
-| Hold buffers | under 10% of cell area | 0.77% partition, 6.50% top, 1.97% in all | r28 (62bf73c) |
-| Static IR drop, each rail, each level | 1.5% | partition 0.52% VDD, 0.34% VSS; top 0.97% VDD, 0.97% VSS | r28 (62bf73c) |
-| Busy latency | within 6 cycles | 5 cycles on and off | r28 (62bf73c) |
-| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r28 (62bf73c) |
-| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r28 (62bf73c) |
-| Coverage, lines and branches | 90% | 99.2% and 98.2% at the top, 99.0% and 97.8% in the partition | r28 (62bf73c) |
-| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | r28 (62bf73c) |
-| Antenna, the kit's deck read strictly | a ratio up to 220 may stand | worst 210.2 at both levels, no block-buffer SRAM gate over 200 | r28 (62bf73c, 12481b4's script) |
-| Testbench time | 40 s, the bench's own budget | 39.7 s at the top, 34.1 s in the partition (RTL simulation at sign-off) | r28 (62bf73c) |
+| Throughput, `workload` run | at least 2,400 MB/s | 2,820 MB/s | r28 (62bf73c), the RTL of 1.0 |
+| Partition size | about 16,000 cells | 24,872 cells at synthesis at `BYTE_FIFO_DEPTH` = 8 | r28 (62bf73c), the RTL of 1.0 |
+| Top's own logic | about 12,000 cells | 16,008 cells at synthesis | r28 (62bf73c), the RTL of 1.0 |
+| Setup and hold, sign-off, partition | no negative slack | +0.567 ns and +0.060 ns, SIGNOFF PASS | 1.0: r29 (dce7bcc) |
+| Setup and hold, sign-off, top | no negative slack | +0.115 ns and +0.050 ns, SIGNOFF PASS | 1.0: r29 (dce7bcc) |
+| Slew and capacitance, top | within the limits | met | 1.0: r29 (dce7bcc) |
+| Flat setup through both levels | no negative slack | +0.115 ns slow, +2.719 ns fast | 1.0: r29 (dce7bcc) |
+| Flat hold through both levels | no negative slack | +0.118 ns slow, +0.050 ns fast | 1.0: r29 (dce7bcc) |
+| Flat clock insertion, slow corner | at most 5.1 ns | 4.713 ns | 1.0: r29 (dce7bcc) |
+| Flat core-domain skew, SRAMs included | at most 0.8 ns | 0.682 ns slow, 0.310 ns fast | 1.0: r29 (dce7bcc) |
+| Partition insertion P, slow corner | at most 2.0 ns, fixed within 0.1 ns | 1.828 ns, 0.064 ns from the stated 1.764 ns | 1.0: r29 (dce7bcc) |
+| Clock slew at typical | at most 150 ps | met at every clock pin | 1.0: r29 (dce7bcc) |
+| Hold buffers | under 10% of cell area | 0.77% partition, 6.50% top, 1.97% in all | 1.0: r29 (dce7bcc), the levels' shares r28 (62bf73c) |
+| Static IR drop, each rail, each level | 1.5% | partition 0.52% VDD, 0.34% VSS; top 0.97% VDD, 0.97% VSS | 1.0: r29 (dce7bcc) |
+| Busy latency | within 6 cycles | 5 cycles on and off | 1.0: r29 (dce7bcc) |
+| Mutants caught, `ldec_top` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | r28 (62bf73c), the RTL of 1.0 |
+| Mutants caught, `ldec_group` | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | r28 (62bf73c), the RTL of 1.0 |
+| Coverage, lines and branches | 90% | 99.2% and 98.2% at the top, 99.0% and 97.8% in the partition | r28 (62bf73c), the RTL of 1.0 |
+| Scan shift through every chain | every chain | 5 partition chains, 25 top chains, routed | 1.0: r29 (dce7bcc) |
+| Antenna, the kit's deck read strictly | a ratio up to 220 may stand | worst 210.2 at both levels, no block-buffer SRAM gate over 200 | 1.0: r29 (dce7bcc), the SRAM gates r28 (62bf73c) |
+| Testbench time | 40 s, the bench's own budget | 39.7 s at the top, 34.1 s in the partition (RTL simulation at sign-off) | r28 (62bf73c), the RTL of 1.0 |
 
 ## RTL freeze
 
