@@ -213,14 +213,17 @@ model:
 	$(MAKE) -f model/model.mk model
 
 # the test command of every landing
-ci: test-model fourstate measure-busy
-	$(MAKE) -j3 mutants-ldec_top mutants-ldec_group flow-ci THREADS=4 SIGNOFF_CORES=5
+# The top's mutants and coverage run on release 1.1's RTL, the one still changing, and 1.0's frozen bench
+# runs beside them.
+ci: test-model fourstate eco-fourstate measure-busy
+	$(MAKE) -j4 bench eco-mutants mutants-ldec_group flow-ci THREADS=4 SIGNOFF_CORES=4
 	$(MAKE) early check-ldec_group THREADS=8 GROUP_VIEWS=detail_place
 
-# both levels from their routed databases in full, then the project's own measurements;
-# the partition's sign-off runs while the top is built, and the top's only after it, since the top's lvs
-# takes the partition as clean from that run (started side by side, it found the run's folder emptied);
-# the strict antenna reading of both GDS runs beside the top's sign-off
+# Release 1.0's levels from their routed databases in full, then the ECO of release 1.1 on 1.0's routed top,
+# and the project's own measurements on the ECO's database. The partition's sign-off runs while the top is
+# built, and each top's only after it, since a top's lvs takes the partition as clean from that run (started
+# side by side, it found the run's folder emptied). The ECO is built beside 1.0's top sign-off, and the strict
+# antenna reading of both GDS runs beside the ECO's.
 signoff-%: build/%/final.gds
 	@mkdir -p build/signoff
 	rm -f build/signoff/$*.status
@@ -230,17 +233,20 @@ signoff-%: build/%/final.gds
 signoff:
 	$(MAKE) -j2 signoff-ldec_group build/ldec_top/final.gds
 	status=0; \
-	$(MAKE) -j2 signoff-ldec_top measure-antenna || status=1; \
-	for level in $(LEVELS); do \
+	$(MAKE) -j2 signoff-ldec_top eco-gds || status=1; \
+	$(MAKE) -j2 signoff-eco eco-measure MEASURE_TARGETS=measure-antenna || status=1; \
+	for level in $(LEVELS) ldec_top-eco1; do \
 	  tail -40 build/signoff/$$level.log; \
 	  [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) fourstate scan-flush measure MEASURE_TARGETS="$(filter-out measure-antenna,$(MEASURE_TARGETS))" || status=1; \
-	$(MAKE) handoff-ldec_group handoff-ldec_top handoff-check || status=1; \
+	$(MAKE) fourstate eco-fourstate scan-flush-ldec_group eco-scan-flush || status=1; \
+	$(MAKE) eco-measure MEASURE_TARGETS="$(filter-out measure-antenna,$(MEASURE_TARGETS))" || status=1; \
+	$(MAKE) handoff-ldec_group eco-handoff || status=1; \
 	exit $$status
 
 -include scripts/measure.mk
 -include scripts/scan.mk
+-include eco/eco.mk
 
 clean-%:
 	rm -rf build/$*

@@ -382,7 +382,7 @@ A frame is seven bytes on ``ring_*_data``, one a ``ring_clk`` cycle, with ``ring
 
 Each node stores a whole frame and forwards it. A frame for another node, or one whose status is not zero, is forwarded unchanged. The addressed node performs the access and forwards the frame with its status set: 1 done, 2 no response (the node's core is in reset), 3 no register at this address (read data zero). A frame that starts on a rising edge of the mark and is exactly seven cycles long is taken. A shorter or longer frame is dropped whole. A frame addressed to no node comes back with status zero.
 
-Register accesses take effect in the ``clk`` domain. Each access completes whole or not at all, across a reset of either clock. A frame returns to ``ring_out`` within 200 ``ring_clk`` cycles of its last byte at ``ring_in``.
+Register accesses take effect in the ``clk`` domain. Each access completes whole or not at all, across a reset of either clock. A lost frame does not show whether its access took place, and the master reads the register again to find out. A frame returns to ``ring_out`` within 200 ``ring_clk`` cycles of its last byte at ``ring_in``.
 
 Registers
 ~~~~~~~~~
@@ -470,13 +470,13 @@ Registers are 32 bits wide; unused bits read zero and ignore writes. A write to 
      - ``PEAK_BLOCKS``
      - RO, write sets
      - 0
-     - Bits 4:0, the largest number of blocks in use (as ``STATUS`` bits 4:0 give it) since the core reset or since the last write to this register. A write sets it to the present blocks in use. From release 1.1.
+     - Bits 4:0, the largest number of blocks in use (as ``STATUS`` bits 4:0 give it) since the core reset or since the last write to this register. A write, whatever its data, sets it to blocks in use as ``STATUS`` reads it in the write's cycle. From release 1.1.
 
-Every top register but ``PEAK_BLOCKS`` is in release 1.0, where address 0x06 returns status 3 and ``ID`` reads 0x4C440000. Software tells the releases apart by ``ID`` bits 7:0. The group registers and their ``ID`` are the same in both.
+Every top register but ``PEAK_BLOCKS`` is in release 1.0, where address 0x06 returns status 3 and ``ID`` reads 0x4C440000. Bits 31:8 of the top's ``ID`` are 0x4C4400 in both releases and identify the top, and bits 7:0 tell the releases apart. A read of 0x06 on release 1.0 returns data zero, which is also a valid peak, so software checks the status or the revision first. The group registers and their ``ID`` are the same in both.
 
 Where counter events and a register access meet in one cycle, a read returns the value before the events, and a clear leaves the counter at the number of events in that cycle. ``TRUNCATED`` and ``LOST_CHUNKS`` can count two events of one link in a cycle, one from the link unit and one from the stitching unit.
 
-``PEAK_BLOCKS`` follows blocks in use one cycle late. A read in cycle t returns the largest blocks in use of the cycles from the last write (or from the end of the core reset) to t - 1, so a change of blocks in use in the read's own cycle shows only from the next access. A write in cycle t sets it to blocks in use as ``STATUS`` would read in cycle t, that is, before any change in that cycle. A rise in that same cycle is taken one cycle later, so from cycle t + 2 it holds the largest blocks in use from cycle t on. A reset of ``clk`` alone clears it to 0 together with the block buffer. A reset of ``ring_clk`` alone leaves it and its tracking untouched. An access in the first cycles after either reset ends follows the same rules, with a frame lost to a ``ring_clk`` reset performing no access.
+``PEAK_BLOCKS`` follows blocks in use one cycle late. Let w be the cycle of the last write to it, or the first cycle after the core reset if that is later. A read in cycle t returns the largest blocks in use, as ``STATUS`` reads it, of cycles w to t - 1, and 0 if there is none. A change of blocks in use in the read's own cycle therefore shows only from the next access. A write in cycle t sets it to blocks in use of cycle t, before any change in that cycle, and a rise in that same cycle shows from cycle t + 2. Whatever the latency of the ring, a read of ``PEAK_BLOCKS`` is at least every blocks-in-use value that ``STATUS`` returned after the last write to ``PEAK_BLOCKS`` and the last core reset, and at most 16. A reset of ``clk`` alone clears it to 0 together with the block buffer. A reset of ``ring_clk`` alone leaves it and its tracking untouched. An access in the first cycles after either reset ends follows the same rules. A frame lost to a ``ring_clk`` reset has performed its access once or not at all, so a lost write may have set ``PEAK_BLOCKS``.
 
 Scan
 ----

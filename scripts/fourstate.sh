@@ -3,10 +3,11 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/fourstate
+out=${FOURSTATE_OUT:-build/fourstate}
+design=${FOURSTATE_DESIGN:-designs/ldec_top.json}
 mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("designs/ldec_top.json"))["files"]))')
+mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 
 iverilog -g2012 -DFUNCTIONAL -o "$out/sim" -s ldec_fourstate_tb \
   tests/fourstate/ldec_fourstate_tb.sv "${rtl[@]}" \

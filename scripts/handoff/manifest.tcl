@@ -1,5 +1,7 @@
 set level [lindex $argv 0]
-set handoff build/handoff/$level
+set handoff [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff/$level"}]
+set database [expr {[info exists ::env(HANDOFF_DATABASE)] ? $::env(HANDOFF_DATABASE) : "build/$level/final.odb"}]
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.0"}]
 
 set commit [string trim [exec git rev-parse HEAD]]
 if {[string trim [exec git status --porcelain]] ne ""} { append commit -dirty }
@@ -18,7 +20,7 @@ foreach {corner note} {slow "typ extraction, capacitance x1.12" typ "extraction 
   lappend views ${level}_$corner.spef parasitics $corner $note
 }
 
-set lines [list "level = \"$level\"" "commit = \"$commit\"" "database = \"build/$level/final.odb\"" \
+set lines [list "level = \"$level\"" "release = \"$release\"" "commit = \"$commit\"" "database = \"$database\"" \
   "extraction = \"one rule set in the kit, so the three spef files are one extraction; slow and fast differ only in *C_UNIT\"" ""]
 foreach {name kind scope note} $views {
   set path $handoff/$name

@@ -27,7 +27,8 @@ set lines {}
 # the run
 set commit [string trim [exec git rev-parse HEAD]]
 if {[string trim [exec git status --porcelain]] ne ""} { append commit -dirty }
-lappend lines "Flat clock report of grudziadz-ldec, both levels, func mode" "measured from the checkout at commit $commit"
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "1.0"}]
+lappend lines "Flat clock report of grudziadz-ldec release $release, both levels, func mode" "measured from the checkout at commit $commit"
 foreach variable {GROUP_ODB TOP_ODB} {
   set database $::env($variable)
   if {![file isfile $database]} { error "clock report: database '$database' is missing" }
