@@ -117,6 +117,15 @@ foreach rewire [dict get $patch rewires] {
 
 proc is_diode {inst} { string match sg13g2_antenna* [[$inst getMaster] getName] }
 
+# loads as sign-off counts them, diodes aside
+proc fanout {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_diode [$iterm getInst]]} { incr count }
+  }
+  return $count
+}
+
 set removed {}
 proc sweep {net} {
   global removed
@@ -198,8 +207,9 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
-# A clock gate stands amid the flops that it clocks, so that its own output, which no buffer drives, stays
-# short.
+# A clock gate and the flops that it clocks stand together at the flops' mean place, so that the gate's
+# own output, which no buffer drives, stays short: spread over 120 um, its five flops saw a clock slew
+# of 150.3 ps at the typical corner against the limit of 150.
 foreach inst $new_insts {
   set output [$inst findITerm GCLK]
   if {$output eq "NULL"} continue
@@ -211,7 +221,9 @@ foreach inst $new_insts {
     incr x $lx
     incr y $ly
   }
-  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
+  foreach member [list $inst {*}$loads] { $member setLocation $x $y }
 }
 
 # A new input joins the copy of its signal, behind buffers, that stands nearest to it.
@@ -243,7 +255,7 @@ foreach inst $new_insts {
       set source [net_source $copy]
       if {$source eq ""} continue
       lassign [expr {[string match *dbBTerm* $source] ? [centre $source] : [$source getLocation]}] sx sy
-      set span [expr {abs($sx - $x) + abs($sy - $y)}]
+      set span [expr {abs($sx - $x) + abs($sy - $y) + ([fanout $copy] >= 8 ? 1000000000 : 0)}]
       if {$span < $distance} { set distance $span; set best $copy }
     }
     if {$best ne $net} {
@@ -265,6 +277,11 @@ foreach inst [$block getInsts] {
   if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getSigType] ne "CLOCK"} continue
   set net [$clock getNet]
   if {[clock_source $net] ne "clk"} continue
+  set gated 0
+  foreach driver [clock_drivers $clock] {
+    if {[string match *lgcp* [[$driver getMaster] getName]]} { set gated 1 }
+  }
+  if {$gated} continue
   set loads [expr {[llength [$net getITerms]] - 1}]
   if {$loads < 8} { dict set leaves $net $loads }
 }
@@ -375,10 +392,29 @@ foreach net [$block getNets] {
     $iterm disconnect
     $iterm connect $output
   }
+  set x [expr {$x / [llength $inputs]}]
+  set y [expr {$y / [llength $inputs]}]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
-  $buffer setLocation [expr {$x / [llength $inputs]}] [expr {$y / [llength $inputs]}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  # A net already at the kit's fanout of eight hands its nearest load to the new buffer, so that its fanout
+  # stays as it was.
+  if {[fanout $net] > 8} {
+    set nearest ""
+    set distance inf
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $buffer || [is_diode $inst]} continue
+      lassign [$inst getLocation] lx ly
+      set span [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$span < $distance} { set distance $span; set nearest $iterm }
+    }
+    $nearest disconnect
+    $nearest connect $output
+    puts $report "join [$net getName] at fanout 8 hands [pin_name $nearest] to $name"
+  }
 }
 puts $report "join buffers $joins"
 
