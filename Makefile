@@ -239,7 +239,7 @@ signoff:
 	  tail -40 build/signoff/$$level.log; \
 	  [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
-	$(MAKE) fourstate eco-fourstate scan-flush-ldec_group eco-scan-flush || status=1; \
+	$(MAKE) fourstate eco-fourstate scan-flush-ldec_group eco-scan-flush eco-check || status=1; \
 	$(MAKE) eco-measure MEASURE_TARGETS="$(filter-out measure-antenna,$(MEASURE_TARGETS))" || status=1; \
 	$(MAKE) handoff-ldec_group eco-handoff || status=1; \
 	exit $$status

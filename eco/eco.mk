@@ -8,7 +8,7 @@ ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 eco_sources := $(call rtl_files,ldec_top) tb/ldec_top_tb.sv $(ECO_PATCHES)
 
 .PHONY: eco-sources eco-synth eco-patch eco-route eco-repair eco-final eco-gds eco-bench eco-mutants signoff-eco \
-  eco-measure eco-handoff
+  eco-measure eco-handoff eco-scan-flush eco-fourstate eco-check eco-image
 
 # the copy: 1.0's sources with the patches applied, and links to the frozen flow, constraints and partition
 $(ECO_TREE)/sources.sum: FORCE
@@ -21,7 +21,7 @@ $(ECO_TREE)/ready: $(ECO_TREE)/sources.sum
 	cp rtl/*.sv $(ECO_TREE)/rtl/
 	cp tb/ldec_top_tb.sv $(ECO_TREE)/tb/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_TREE) < $$patch || exit 1; done
-	for item in constraints designs scripts eco; do ln -sfn $(CURDIR)/$$item $(ECO_TREE)/$$item; done
+	for item in constraints designs scripts eco signoff; do ln -sfn $(CURDIR)/$$item $(ECO_TREE)/$$item; done
 	for item in lib ldec_group abc.script; do ln -sfn $(CURDIR)/flow/$$item $(ECO_TREE)/flow/$$item; done
 	for item in setup.tcl floorplan.tcl clock.tcl route.tcl; do ln -sfn $(CURDIR)/flow/ldec_top/$$item $(ECO_TREE)/flow/ldec_top/$$item; done
 	ln -sfn $(CURDIR)/eco/repair.tcl $(ECO_TREE)/flow/ldec_top/eco.tcl
@@ -122,3 +122,13 @@ eco-handoff: $(ECO_TREE)/build/handoff/ldec_top/manifest.toml
 
 eco-fourstate: $(ECO_TREE)/ready
 	FOURSTATE_DESIGN=designs/ldec_top_eco1.json FOURSTATE_OUT=build/fourstate-eco1 scripts/fourstate.sh
+
+# the floorplan and chain checks of 1.0's placement, on the ECO's routed database
+eco-check: $(ECO_BUILD)/final.odb
+	cd $(ECO_TREE) && LEVEL=ldec_top CHECK_STAGE=final openroad -exit -no_init scripts/check_floorplan.tcl
+
+# the ECO's cells around the register node
+doc/images/ldec_top_eco1.png: build/ldec_top/final.odb $(ECO_BUILD)/final.odb eco/eco_image.py
+	$(PYTHON) eco/eco_image.py build/ldec_top/final.def $(ECO_BUILD)/final.def $@ $(call layout_lefs,ldec_top)
+
+eco-image: doc/images/ldec_top_eco1.png

@@ -1,6 +1,6 @@
 source flow/lib/init.tcl
 source flow/lib/scan.tcl
-read_stage detail_place
+read_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "detail_place"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -53,7 +53,7 @@ foreach row [$block getRows] { set row_area [expr {$row_area + [um [[$row getBBo
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} { set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}] }
+  if {![$master isBlock] && ![$master isFiller]} { set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}] }
 }
 set placed [expr {100.0 * $cell_area / $row_area}]
 if {$placed > 62.0} { fail "placed utilization [format %.1f $placed]% is above 62%" }
@@ -236,7 +236,7 @@ proc chain_loads {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
       lassign [chain_loads [[$inst findITerm X] getNet]] more more_ports
       lappend loads {*}$more
       lappend ports {*}$more_ports
