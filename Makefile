@@ -222,8 +222,8 @@ ci: test-model fourstate eco-fourstate measure-busy
 # Release 1.0's levels from their routed databases in full, then the ECO of release 1.1 on 1.0's routed top,
 # and the project's own measurements on the ECO's database. The partition's sign-off runs while the top is
 # built, and each top's only after it, since a top's lvs takes the partition as clean from that run (started
-# side by side, it found the run's folder emptied). The ECO is built beside 1.0's top sign-off, and the strict
-# antenna reading of both GDS runs beside the ECO's.
+# side by side, it found the run's folder emptied). 1.0's top and the ECO are signed off side by side, with
+# the strict antenna reading of the partition's and the ECO's GDS.
 signoff-%: build/%/final.gds
 	@mkdir -p build/signoff
 	rm -f build/signoff/$*.status
@@ -233,8 +233,7 @@ signoff-%: build/%/final.gds
 signoff:
 	$(MAKE) -j2 signoff-ldec_group build/ldec_top/final.gds
 	status=0; \
-	$(MAKE) -j2 signoff-ldec_top eco-gds || status=1; \
-	$(MAKE) -j2 signoff-eco eco-measure MEASURE_TARGETS=measure-antenna || status=1; \
+	$(MAKE) -j3 signoff-ldec_top signoff-eco eco-antenna || status=1; \
 	for level in $(LEVELS) ldec_top-eco1; do \
 	  tail -40 build/signoff/$$level.log; \
 	  [ "$$(cat build/signoff/$$level.status 2>/dev/null)" = 0 ] || status=1; \

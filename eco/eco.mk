@@ -4,18 +4,22 @@
 ECO := eco1
 ECO_TREE := build/$(ECO)/tree
 ECO_BUILD := $(ECO_TREE)/build/ldec_top
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
-eco_sources := $(call rtl_files,ldec_top) tb/ldec_top_tb.sv $(ECO_PATCHES)
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
 .PHONY: eco-sources eco-synth eco-patch eco-route eco-repair eco-final eco-gds eco-bench eco-mutants signoff-eco \
-  eco-measure eco-handoff eco-scan-flush eco-fourstate eco-check eco-image
+  eco-measure eco-handoff eco-scan-flush eco-fourstate eco-check eco-image eco-antenna
 
 # the copy: 1.0's sources with the patches applied, and links to the frozen flow, constraints and partition
-$(ECO_TREE)/sources.sum: FORCE
+# the synthesis redoes only when the RTL or its patch changes, not the testbench
+$(ECO_TREE)/rtl.sum: FORCE
 	@mkdir -p $(@D)
-	@scripts/stamp $@ $(eco_sources)
+	@scripts/stamp $@ $(call rtl_files,ldec_top) eco/rtl.patch
 
-$(ECO_TREE)/ready: $(ECO_TREE)/sources.sum
+$(ECO_TREE)/tb.sum: FORCE
+	@mkdir -p $(@D)
+	@scripts/stamp $@ tb/ldec_top_tb.sv eco/tb.patch
+
+$(ECO_TREE)/ready: $(ECO_TREE)/rtl.sum $(ECO_TREE)/tb.sum
 	rm -rf $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_TREE)/flow
 	mkdir -p $(ECO_TREE)/rtl $(ECO_TREE)/tb $(ECO_TREE)/flow/ldec_top $(ECO_TREE)/build/ldec_top
 	cp rtl/*.sv $(ECO_TREE)/rtl/
@@ -31,7 +35,8 @@ $(ECO_TREE)/ready: $(ECO_TREE)/sources.sum
 eco-sources: $(ECO_TREE)/ready
 
 # the patched RTL synthesised as 1.0's was, for the patch's cones and for equivalence
-$(ECO_BUILD)/synth.v: $(ECO_TREE)/ready flow/lib/synth.tcl flow/lib/paths.tcl flow/abc.script flow/ldec_top/setup.tcl
+$(ECO_BUILD)/synth.v: $(ECO_TREE)/rtl.sum flow/lib/synth.tcl flow/lib/paths.tcl flow/abc.script flow/ldec_top/setup.tcl \
+  | $(ECO_TREE)/ready
 	cd $(ECO_TREE) && LEVEL=ldec_top yosys -c flow/lib/synth.tcl > build/ldec_top/synth.log 2>&1 \
 	  || { tail -20 build/ldec_top/synth.log; exit 1; }
 
@@ -132,3 +137,6 @@ doc/images/ldec_top_eco1.png: build/ldec_top/final.odb $(ECO_BUILD)/final.odb ec
 	$(PYTHON) eco/eco_image.py build/ldec_top/final.def $(ECO_BUILD)/final.def $@ $(call layout_lefs,ldec_top)
 
 eco-image: doc/images/ldec_top_eco1.png
+
+eco-antenna: $(ECO_BUILD)/final.gds
+	$(eco_measure) $(MAKE) --no-print-directory measure $(eco_measure_vars) MEASURE_TARGETS=measure-antenna

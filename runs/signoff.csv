@@ -27,3 +27,17 @@ ldec_top,setup_slack_ns,0.085461
 ldec_top,synth_cells,16008
 ldec_top,timed_endpoints,34595
 ldec_top,wire_length_um,3.50908e+06
+ldec_top-eco1,bench_link_mbytes_per_s,2820
+ldec_top-eco1,cell_area_um2,724581
+ldec_top-eco1,core_area_um2,9.50804e+06
+ldec_top-eco1,die_area_um2,9.70497e+06
+ldec_top-eco1,excepted_endpoints,242
+ldec_top-eco1,exceptions,8
+ldec_top-eco1,hold_slack_ns,0.049691
+ldec_top-eco1,max_delays_ns,8.5
+ldec_top-eco1,period_ns,8.51
+ldec_top-eco1,power_mw,130.397
+ldec_top-eco1,setup_slack_ns,0.114826
+ldec_top-eco1,synth_cells,16063
+ldec_top-eco1,timed_endpoints,34622
+ldec_top-eco1,wire_length_um,3.52938e+06
