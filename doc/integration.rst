@@ -1,12 +1,12 @@
 grudziadz-ldec integration notes
 ================================
 
-grudziadz-ldec is delivered as one hard block, ``ldec_top``, a rectangle of 5692.80 x 1704.78 um with its long side south. It holds the four link-group partitions ``u_group0`` to ``u_group3`` along the south edge, the block buffer at the east end and the top's own logic in a north strip. The ports and registers are specified in the interface document. These notes give what the chip around the block must provide and what it can rely on. Release 1.0 (commit dce7bcc) is signed off at both levels, and the open items at the end list where it stays short of the plan.
+grudziadz-ldec is delivered as one hard block, ``ldec_top``, a rectangle of 5692.80 x 1704.78 um with its long side south. It holds the four link-group partitions ``u_group0`` to ``u_group3`` along the south edge, the block buffer at the east end and the top's own logic in a north strip. The ports and registers are specified in the interface document. These notes give what the chip around the block must provide and what it can rely on. Release 1.0 (commit dce7bcc) is signed off at both levels, and the open items at the end list where it stays short of the plan. Release 1.1 (commit 5f977e9) is 1.0 with one register more, ``PEAK_BLOCKS``, made as an ECO on 1.0's routed top (doc/eco.rst). Its pins, outline, placement of 1.0's cells and clock tree are 1.0's, and its views replace 1.0's.
 
 Hand-off views
 --------------
 
-``make handoff-ldec_top`` writes the views of the routed top to build/handoff/ldec_top/.
+``make eco-handoff`` writes the views of release 1.1 to build/eco1/tree/build/handoff/ldec_top/, and ``make handoff-ldec_top`` those of release 1.0 to build/handoff/ldec_top/. Both sets hold the same files, and each manifest names its release.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ Hand-off views
    * - ``ldec_top_func.sdc``, ``ldec_top_shift.sdc``
      - Constraints of each mode, as the block is timed.
 
-The manifest.toml beside the views lists each file with its corner or mode and the commit that made it. The partition's own views, which the top's netlist refers to, go to build/handoff/ldec_group. ``make handoff-check`` loads the top's LEF and Liberty views as the chip does and times one output and one input arc at each corner.
+The manifest.toml beside the views lists each file with its corner or mode, the release and the commit that made it. The partition's own views, which the top's netlist refers to, go to build/handoff/ldec_group. ``make handoff-check`` loads the top's LEF and Liberty views as the chip does and times one output and one input arc at each corner.
 
 The kit has one extraction rule set, so the three SPEF files hold one extraction, with capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. The Liberty views are timing models of the functional mode and count from the clock at the block's ``clk`` pin, so their arcs include the block's own insertion. Note the following when they are read:
 
@@ -191,7 +191,7 @@ Resets
 Scan
 ----
 
-The block has 25 chains, each between ``scan_in[n]`` and ``scan_out[n]``, shifted at 20 MHz with ``scan_en`` and ``test_mode`` at 1. Chains never cross a level: the top's scan ports reach the partitions' chains directly. The lengths below were traced through the routed netlists of r18 and shifted through in simulation (``make scan-flush``).
+The block has 25 chains, each between ``scan_in[n]`` and ``scan_out[n]``, shifted at 20 MHz with ``scan_en`` and ``test_mode`` at 1. Chains never cross a level: the top's scan ports reach the partitions' chains directly. The lengths below were traced through the routed netlists and shifted through in simulation (``make scan-flush``, and ``make eco-scan-flush`` for release 1.1). Release 1.1 puts its five new flip-flops on chains 0 to 2, which then hold 1,576, 1,576 and 1,576 flip-flops, with chain 3 at 1,575 (runs/r30_eco1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +223,8 @@ Register ring
 -------------
 
 The ring runs on ``ring_clk`` from ``ring_in`` at the west edge through the top's node (node 0), then east through the nodes of groups 0 to 3 (nodes 1 to 4), each hop across a channel between partitions, and back west through the top to ``ring_out``. The master sends seven-byte frames and waits for each to come back before it sends the next. A frame returns within 200 ``ring_clk`` cycles of its last byte at ``ring_in``.
+
+Release 1.1 adds ``PEAK_BLOCKS`` at address 0x06 of node 0: bits 4:0 hold the largest blocks in use since the core reset or the last write, and a write sets it to the present blocks in use. It is there to set ``BUSY_THRESHOLD`` from how full the block buffer gets under the chip's own host traffic. The top's ``ID`` reads 0x4C440001 in release 1.1 and 0x4C440000 in release 1.0, so software tells them apart by bits 7:0, and on release 1.0 a read of 0x06 returns status 3 with data zero. The interface document gives the register's rules for an access in the same cycle as a change and across resets.
 
 Power
 -----
