@@ -178,13 +178,13 @@ Resolution
      - Covered by
    * - R15
      - doc/interface.rst takes the proposed wording: a frame lost to a ``ring_clk`` reset has performed its access once or not at all, and the master reads the register again to find out.
-     - Bench run ``stalls_busy``, which resets ``ring_clk`` alone in mid-traffic around an access to 0x06 and accepts either outcome. A write cut at each cycle of its way back through nodes 1 to 4 is not swept.
+     - Not covered. Bench run ``stalls_busy`` resets ``ring_clk`` alone in mid-traffic and sends a write of 0x06 in the first ``ring_clk`` cycle after the release, which is ignored, does not return and leaves the peak as it was. No write of 0x06 is cut by a ring reset on its way back, so the case of this finding has no test.
    * - R16
      - Not changed. The status of an access that meets a core reset is a rule of release 1.0, which release 1.1 does not touch, and no window after the release of ``rst_n`` is stated. It stays open against the interface.
      - Bench run ``reset_core_access`` as in 1.0, and ``stalls_busy``, which accesses 0x06 right after a core reset and reads 0.
    * - R17
      - doc/interface.rst gains the bound that holds whatever the latencies: a read of ``PEAK_BLOCKS`` is at least every blocks-in-use value that ``STATUS`` returned since the last write and core reset, and at most 16. The latency from a frame to the node's ``clk`` cycle and a definition of blocks in use at the ports are not added and stay open.
-     - Bench run ``stalls_busy``, which checks every read of ``PEAK_BLOCKS`` against that bound as the buffer fills with the host stalled and drains a block at a time, and a write and a read with a block leaving in each of four cycles around the access.
+     - Bench run ``stalls_busy``, which checks every read of ``PEAK_BLOCKS`` against that bound as the buffer fills with the host stalled and drains a block at a time, and pairs a read of ``STATUS`` with a write of ``PEAK_BLOCKS`` with a block leaving in each of four cycles around the access, both outcomes of the rule occurring. A rise in the write's cycle is only bounded, since the ports cannot tell its two sides apart. The bench found that a block stops counting as in use when its last row enters the host output's queue, before it leaves the port, so a short block closed by the timeout can leave ``STATUS`` while the host is stalled. The specification does not say so, and the bench sets ``BLOCK_TIMEOUT`` to 0 there.
    * - R18
      - doc/eco.rst states that the gate's test enable is ``scan_en`` and that the patch copies the gate's enable and test-enable cones like a register's (the gate is a register to eco/cones.py).
      - Scan flush of all 25 chains and ``equiv`` on the ECO's database (runs/r30_eco1.rst).
@@ -202,7 +202,7 @@ Resolution
      - Bench runs ``stalls_busy`` and ``ring``, which write 0x06 with random data and with 0xFFFFFFFF and read back blocks in use.
    * - R23
      - doc/interface.rst takes the proposed sentence on ``ID`` bits 31:8 and on a read of 0x06 on release 1.0.
-     - Bench runs ``ring`` and ``resets``, which read ``ID`` as 0x4C440001 and 0x06 with status 1. Release 1.0's bench reads status 3 at 0x06 on 1.0's RTL.
+     - Bench run ``ring``, which reads ``ID`` as 0x4C440001 and 0x06 with status 1, and moves its check of an address with no register to 0x07. Release 1.0's bench, which reads status 3 at 0x06, fails in ``ring`` alone on the release 1.1 RTL, on the ``ID`` value and that status.
    * - R24
      - Not changed. The fate of a frame ignored after a ring reset is a rule of release 1.0, which release 1.1 does not touch. It stays open against the interface.
      - Bench run ``reset_ring_access`` as in 1.0.

@@ -70,3 +70,23 @@ All twelve runs passed at commit 6e1d61f with ``make bench``. On the same commit
 Both were measured one after the other on the 15-core machine with a load of about 12, so the run times are higher than on a quiet machine (46 s before the change). The bench remains over its 40 s target. The ``ring`` run alone takes 640 us, and the reset runs now take 553 us against 709 us before.
 
 The gate-level runs were not repeated on this commit. Sign-off gives them start states of its own, and which of those and this run's ``+verilator+rand+reset+2`` Verilator takes was not checked.
+
+Release 1.1
+-----------
+
+The testbench of release 1.1 is release 1.0's with eco/tb.patch applied, in build/eco1/tree/tb, and ``make eco-bench`` runs it on the patched RTL. Its cases for ``PEAK_BLOCKS`` are folded into the twelve runs. Every read of ``PEAK_BLOCKS`` is checked to be at least every blocks-in-use value that ``STATUS`` returned since the last write and core reset, and at most 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Cases
+   * - ``ring``
+     - ``ID`` reads 0x4C440001 at reset and after a write to it, and the groups' ``ID`` are unchanged. ``PEAK_BLOCKS`` reads 0 at start-up and between 1 and 16 after the error traffic. A write frame that already carries a status leaves it as it was, and a write of 0xFFFFFFFF at idle reads back 0. The check of an address with no register on node 0 moves to 0x07.
+   * - ``stalls_busy``
+     - With the host stalled, the peak equals the 15 blocks in use and holds 15 while the buffer drains. In a fill of group 0 alone each read lies between the ``STATUS`` reads around it, and a write during the fill reads back within them. A block leaves in each of four ``clk`` cycles around a ``STATUS`` read and then around a write of ``PEAK_BLOCKS``, started at the same phase of the clocks: the write must give what the paired read gave, and both outcomes of the rule must occur. A reset of ``ring_clk`` alone in mid-traffic keeps the peak at 12 against lower ``STATUS`` reads, a write sent in the first ``ring_clk`` cycle after the release is ignored, and a read started in the fourth cycle is taken. A reset of ``clk`` alone with the host stalled gives status 1 and 0 for a read in the first cycle after the release.
+
+A rise of blocks in use in a write's own cycle is only bounded, since the ports cannot tell the two sides of the rule apart. No write of 0x06 is cut by a ring reset on its way back (finding R15 of the design review). The sweep of the falling block is placed by a constant calibrated to this RTL's latencies, and the run fails if the block no longer crosses the access. A block stops counting as in use when its last row enters the host output's queue, which the specification does not state, so the run sets ``BLOCK_TIMEOUT`` to 0 where that would matter. The write-clear of ``HOST_STALLS`` is covered in neither release.
+
+On the release 1.1 RTL, ``signoff run signoff/ldec_top.toml --only lock,design,bench,coverage,mutants`` on a copy with both patches passed with 99.243% of lines and 98.164% of branches covered (1.0: 99.240% and 98.154%, the same eleven items uncovered) and 27 of 30 mutants caught, 19 of 20 in control, with r15's four survivors. The tool drew no mutant in the new logic, so eight were made by hand in scratch copies of the RTL: seven were caught (a write ignored, no tracking, a write that sets 0, no reset, a write taken a cycle late, a read of the present count, and a ring reset that clears the peak), and the eighth (``>`` changed to ``>=``) is equivalent. The runs took 36.1 s in all in the sign-off tool's count on a quiet machine and up to 44 s on a loaded one, against the bench's 40 s, mostly from the ring accesses that ``stalls_busy`` adds (about 1.8 s). Release 1.0's bench still passes on release 1.0's RTL, and fails in ``ring`` alone on release 1.1's, on the ``ID`` value and the status at 0x06.
