@@ -244,3 +244,10 @@ Known and listed in r28, and open in 1.0:
 - The testbench's run time is close to its 40 s budget (39.7 s at the top in r28).
 
 Flat hold is met at both corners, and so is the top's hold at sign-off. The partition's Liberty views are timed on its extracted wires read back, as the hand-off views are. Those written before 0af9358 were not, and put the partition's outputs 0.7 to 1.0 ns early.
+
+Release 1.1 keeps 1.0's open items, since its clock tree and the partitions are 1.0's, and adds these from the review of its change (doc/design_review.rst, R15 to R24):
+
+- The interface gives no latency from a ring frame to the ``clk`` cycle of its access, and does not say in port terms when a block stops counting as in use. The bench found that a block leaves blocks in use when its last row enters the host output's queue, before it leaves the port.
+- The status of an access that meets a core reset, and the fate of a frame ignored after a ring reset, are 1.0's rules and stay as they were.
+- No test cuts a write of ``PEAK_BLOCKS`` with a ring reset on its way back.
+- With the cases of 1.1, the testbench's run time is 36.1 s on a quiet machine and up to 44 s on a loaded one, against its 40 s budget.

@@ -42,7 +42,7 @@ Release 1.1, a functional ECO on the routed top of 1.0 that adds the `PEAK_BLOCK
 
 ## RTL freeze
 
-The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: 37e4015 starts the clocked checks of the byte FIFO, the commit queue and the page manager after the first reset, because the top's gate-level simulation at sign-off starts the partitions' RTL from random state and the FIFO's check fired at the first clock edge in every test. The checks are simulation-only and leave no register in the netlists. The outline that the starting utilization of 52% in the partitions gives is derived in doc/plan.rst (Outline). The dies are unchanged since the freeze. Inside the top's die the partitions now stand 3.78 um higher, above a link strip that holds the link ports' buffers (runs/r22_top_link_strip.rst):
+The RTL of release 1.0 is frozen. Release 1.1 changes it only through eco/rtl.patch, which make applies to a copy (doc/eco.rst). The RTL was first frozen at commit a7542cc. Later RTL changes need a reason from a report, a review or a failing test. One has been made since: 37e4015 starts the clocked checks of the byte FIFO, the commit queue and the page manager after the first reset, because the top's gate-level simulation at sign-off starts the partitions' RTL from random state and the FIFO's check fired at the first clock edge in every test. The checks are simulation-only and leave no register in the netlists. The outline that the starting utilization of 52% in the partitions gives is derived in doc/plan.rst (Outline). The dies are unchanged since the freeze. Inside the top's die the partitions now stand 3.78 um higher, above a link strip that holds the link ports' buffers (runs/r22_top_link_strip.rst):
 
 | Item | Size (um) | Area (um2) | Place (um) |
 |---|---|---|---|
@@ -53,7 +53,7 @@ The RTL is frozen from commit a7542cc. Later RTL changes need a reason from a re
 
 ## Building and testing
 
-The test command is `make ci`. On a clean clone of 62bf73c, with an empty HOME, `.ci/run` passed in 16 min 55 s. It runs the reference-model tests, the four-state reset simulation, the busy-latency simulation, the testbench, coverage and mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. On a clean clone of 5f977e9, with an empty HOME and the release run loading the machine, `.ci/run` passed in 17 min 39 s. It runs the reference-model tests, the four-state reset simulation of both releases, the busy-latency simulation, release 1.0's testbench, release 1.1's testbench with coverage and mutants and the partition's mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. The top's mutants run on release 1.1's RTL, the one that still changes; 1.0's frozen RTL and testbench passed theirs at its release. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
@@ -63,7 +63,10 @@ The test command is `make ci`. On a clean clone of 62bf73c, with an empty HOME, 
 | `make gds-ldec_group`, `make gds-ldec_top` | a level through clock tree, routing, the repair stage on the routed database and GDS |
 | `make eco-ldec_group`, `make eco-ldec_top` | the repair stage on the routed database alone, in up to four rounds (runs/r19_eco_stage.rst, runs/r25_top_routed_clock.rst) |
 | `make abstract-ldec_group` | the partition's LEF and its Liberty views, one corner a session |
-| `make signoff` | both levels to GDS, `signoff run` on each in full, the own measurements below, then the hand-off views and their load check |
+| `make signoff` | release 1.0's levels to GDS and the ECO of release 1.1 on them, `signoff run` in full on the partition, 1.0's top and the ECO, then the own checks and measurements below and the hand-off views on the ECO's database |
+| `make eco-gds` | release 1.1: the patched copy, its synthesis, the patch by register name applied to 1.0's routed top, incremental routing, 1.0's repair stage, final database and GDS, under build/eco1/tree (doc/eco.rst) |
+| `make eco-bench`, `make eco-mutants` | release 1.1's testbench on its RTL, and with coverage and mutants |
+| `make signoff-eco`, `make eco-measure`, `make eco-scan-flush`, `make eco-check`, `make eco-fourstate`, `make eco-handoff` | sign-off, the own measurements, scan flush, floorplan and chain check, four-state simulation and hand-off views of release 1.1 |
 | `make handoff-ldec_group`, `make handoff-ldec_top` | a routed level's hand-off views in build/handoff: GDS, LEF, Liberty and SPEF at each corner, netlist, SDC of each mode and a manifest |
 | `make handoff-check` | the top's LEF and Liberty views loaded as chip integration loads them, one output and one input arc timed at each corner |
 | `make early` | sign-off's early checks on the placed partition and the top's netlist |
@@ -89,6 +92,7 @@ Tools: the installed `signoff` command is the project's sign-off, and the projec
 | constraints/ | SDC of each level, both modes in one file, and the reset hold of scan shift |
 | flow/ | the Tcl flow library and the setup, floorplan, clock, route and ECO files of each level |
 | scripts/ | flow and floorplan checks, the scan-shift and measurement scripts |
-| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| signoff/ | sign-off configuration, the specification's limits and the pending list; ldec_top_eco1.toml signs off release 1.1 |
+| eco/ | release 1.1's ECO: the RTL and testbench patches, the registers it patches, the cone extraction, the patch stage and its repair settings |
 | doc/ | the plan, the interface specification, the partition budgets, the design review, the integration notes and the testbench's map of the reset cases |
 | runs/ | the table of runs and a record of each run that decided something |
