@@ -206,3 +206,31 @@ Resolution
    * - R24
      - Not changed. The fate of a frame ignored after a ring reset is a rule of release 1.0, which release 1.1 does not touch. It stays open against the interface.
      - Bench run ``reset_ring_access`` as in 1.0.
+
+Cases raised against the plan of the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five cases were raised against the plan before the ECO was made. Each is listed with the run that shows it handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - Id
+     - Case
+     - Handled by
+   * - P1
+     - A flat resynthesis renumbers every gate, so a cell-by-cell difference would replace thousands of start cells.
+     - The patch is taken by register name (eco/targets.txt). By structure 2,160 registers differ between the two syntheses, and twelve are patched: 80 cells copied, 136 added with the join buffers, 33 removed, against goals of 150 and 33 derived from the change's size (runs/r30_eco1.rst). ``equiv`` passes against the resynthesised RTL.
+   * - P2
+     - The chain nearest the register node can be chain 4, which shifts on ``ring_clk``, and a ``clk`` flop there fails the scan flush and the floorplan check.
+     - The five flops take the shortest of chains 0 to 3 only. ``make eco-scan-flush`` passes all 25 chains, and ``make eco-check`` passes with ``clk`` chains of 1576, 1576, 1576 and 1575 (runs/r30_eco1.rst).
+   * - P3
+     - The bench already has the twelve runs that sign-off allows.
+     - The cases are folded into ``ring`` and ``stalls_busy``, and ``design`` passes on release 1.1's bench in CI (``make eco-mutants`` in ``make ci``).
+   * - P4
+     - An ``except`` entry for a new logic gate matches nothing and fails, and a resized start cell moves its neighbours.
+     - ``except`` names only the 33 removed gates and the six new clock sinks. ``frozen`` passes with ``cells_moved`` and ``cells_resized`` at 0, since every start cell is kept from change before repair.
+   * - P5
+     - A clock leaf already at the fanout of eight.
+     - The gate takes an ungated leaf of the register node with fewer than eight loads (5 before, 6 after). ``electrical`` and the ``clock_tree`` item of ``frozen`` pass on the ECO's database.
