@@ -1,5 +1,5 @@
 Release 1.1 ECO: PEAK_BLOCKS on 1.0's routed top
-===============================================
+================================================
 
 The ECO of doc/eco.rst, built stage by stage on the routed databases of release 1.0 at eight threads. The start databases are those of r28's clean-checkout build, which make takes as up to date for 1.0's committed files (its stamps match them, and ``make build/ldec_top/final.gds`` does nothing), so they are 1.0's. The sign-off runs below leave out ``drc`` and ``lvs``, which the release run gives. The picture shows the ECO's cells around the register node: copied logic red, join buffers amber, the clock gate and the five flops purple, and the removed gates as blue outlines (doc/images/ldec_top_eco1.png, from ``make eco-image``).
 

@@ -576,3 +576,43 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 
      - r29_release_1_0.rst
+   * - Release 1.1 ECO, built on 1.0's routed top (63c732e)
+     - ``ldec_top-eco1``
+     - sign-off without drc and lvs, PASS
+     - +0.115
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 724,581
+     - r30_eco1.rst
+   * - Release 1.1, one ``make signoff`` from a clean checkout (5f977e9)
+     - ``ldec_group``
+     - sign-off, PASS
+     - +0.567
+     - 0
+     - +0.060
+     - 
+     - 0
+     - 681,570
+     - r31_release_1_1.rst
+   * - Release 1.1, one ``make signoff`` from a clean checkout (5f977e9)
+     - ``ldec_top``
+     - sign-off, PASS
+     - +0.115
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 723,394
+     - r31_release_1_1.rst
+   * - Release 1.1, one ``make signoff`` from a clean checkout (5f977e9)
+     - ``ldec_top-eco1``
+     - sign-off, PASS
+     - +0.115
+     - 0
+     - +0.050
+     - 
+     - 0
+     - 724,581
+     - r31_release_1_1.rst

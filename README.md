@@ -4,9 +4,25 @@ grudziadz-ldec is a 24-link 8b/10b front-end link decoder for a detector readout
 
 ![ldec_top after routing, cells coloured by unit](doc/images/ldec_top_units.png)
 
-The routed top of r28: the four partitions along the south edge above the link strip, the block buffer's eight SRAMs at the east end, and the top's own cells, coloured by unit, in the north strip, the gap and the bank's channels. doc/images also holds the partition by unit (ldec_group_units.png) and the top's `clk` tree from the north-west pin (ldec_top_clock.png).
+The routed top of r28: the four partitions along the south edge above the link strip, the block buffer's eight SRAMs at the east end, and the top's own cells, coloured by unit, in the north strip, the gap and the bank's channels. doc/images also holds the partition by unit (ldec_group_units.png), the top's `clk` tree from the north-west pin (ldec_top_clock.png) and release 1.1's cells around the register node (ldec_top_eco1.png).
 
 ## Status
+
+Release 1.1 is commit 5f977e9. It is release 1.0 with the register `PEAK_BLOCKS` at 0x06 of the top and the top's `ID` at 0x4C440001 (doc/interface.rst), made as an ECO on 1.0's routed top without rebuilding it (doc/eco.rst, runs/r30_eco1.rst). One `make signoff THREADS=8 SIGNOFF_CORES=6` from a clean checkout of it, with an empty build folder and an empty HOME, rebuilt 1.0, built the ECO on it and exited with status 0 after 2 h 8 min (runs/r31_release_1_1.rst). It printed `SIGNOFF PASS ldec_group: 30 passed`, `SIGNOFF PASS ldec_top: 31 passed` for 1.0's top and `SIGNOFF PASS ldec_top-eco1: 32 passed` for the ECO, `lock` included, and every one of the project's own checks and measurements passed on the ECO's database. The rebuilt 1.0 equals r28's build byte for byte in its netlists, DEF and databases, and in its GDS apart from the files' dates.
+
+| Release 1.1 | Measured in r31 (5f977e9) |
+|---|---|
+| ECO's size, `frozen` | 136 cells added, 33 removed, 0 resized, 0 moved, 297 nets rerouted (goals 150, 33, 0, 0, 404) |
+| Setup and hold, sign-off, ECO | +0.115 ns and +0.050 ns, as 1.0 |
+| Flat setup and hold, slow and fast | +0.115 and +2.719 ns, +0.118 and +0.050 ns |
+| Flat skew and insertion | 0.682 ns slow, 0.310 ns fast, 4.713 ns |
+| Hold buffers, IR drop | 1.97% in all; top 0.967% on each rail |
+| Scan | the five new flops on `clk` chains 0 to 2, chains of 1576, 1576, 1576 and 1575; scan flush of all 25 chains passed |
+| Mutants, coverage | 27 of 30 and 19 of 20; 99.24% of lines and 98.16% of branches |
+| Testbench time | 36.5 s at sign-off, up to 44 s on a loaded machine, against 40 s |
+| Hand-off | manifest and clock report name release 1.1; clk to `host_valid` 5.373, 3.421 and 2.316 ns |
+
+Release 1.1's open items are listed in doc/integration.rst: rules of the interface that the review of the change found unstated (the ring's latency to the access, when a block stops counting as in use), a ring reset that cuts a write of `PEAK_BLOCKS`, which no test covers, and the bench's time near its budget. The ECO's incremental detailed route did not repeat every wire between two builds of the same inputs (87 of 30,305 nets differed), while its cells, places, connections and figures did.
 
 Release 1.0 is commit dce7bcc. One `make signoff THREADS=8 SIGNOFF_CORES=6` from a clean checkout of it, run as a new user would with an empty build folder and an empty HOME, took 2 h 30 min and exited with status 0 (runs/r29_release_1_0.rst). Both levels are signed off in it, with `SIGNOFF PASS ldec_group: 29 passed` and `SIGNOFF PASS ldec_top: 30 passed`. The check `lock` is not applicable in such a clone, as in CI, since no locked limits stand beside it. The project's own checks passed too: `FOURSTATE PASS`, `SCAN PASS 5 chains`, `SCAN PASS 25 chains`, `BUSY_LATENCY PASS: 5 and 5 cycles` and the strict antenna reading at both levels. signoff/pending is empty. dce7bcc differs from 62bf73c, which r28 signed off (runs/r28_release.rst), only in the paths of the antenna measurement (12481b4) and in text, and the run repeated r28's timing, clock, IR-drop, antenna and hand-off figures to the last digit.
 
@@ -14,7 +30,7 @@ The top places a diode beside each block-buffer SRAM input that a cell drives. A
 
 Listed and open: the earliest block-buffer SRAM clock pin leads the top's flops' mean by 0.168 ns against the plan's 0.15 ns, and the partition's sinks spread 0.427 ns against its 0.35 ns (both within the flat skew, which is met). The partition's two gates at 210.2 and 200.2 in the strict antenna reading are within the 220 that may stand. The bench's time is 39.7 s against its 40 s budget, with little margin on a loaded machine.
 
-Release 1.1, a functional ECO on the routed top of 1.0 that adds the `PEAK_BLOCKS` register, is being made.
+The targets of release 1.0, which release 1.1 meets with the figures above:
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
