@@ -86,7 +86,7 @@ Sign-off without ``drc`` and ``lvs`` on the ECO's final database (``--only logic
      -
      - 294
 
-The worst paths at every corner are 1.0's own. ``frozen`` passed its seven items with the 33 removed gates and the six new clock sinks listed, and ``equiv`` (40 s), ``rtl``, ``structure``, ``crossings``, ``electrical``, ``clocks`` and ``slack`` passed. The project's own measurements on the ECO's database gave the flat skew of 0.682 ns and insertion of 4.713 ns of 1.0, and the scan flush passed all 25 chains. The floorplan and chain check (``make eco-check``, which reads the routed database and now counts a delay cell as part of a chain and fill as no placed area) passed with chains of 1576, 1576, 1576 and 1575.
+The worst paths at every corner are 1.0's own. ``frozen`` passed its seven items with the 33 removed gates and the six new clock sinks listed, and ``equiv`` (40 s), ``rtl``, ``structure``, ``crossings``, ``electrical``, ``clocks`` and ``slack`` passed. The project's own measurements on the ECO's database gave the flat skew of 0.682 ns and insertion of 4.713 ns of 1.0, and the scan flush passed all 25 chains. The floorplan and chain check (``make eco-check``, which reads the routed database and now counts a delay cell as part of a chain and fill as no placed area) passed with chains of 1576, 1576, 1576 and 1575. On a scratch copy of the ECO's database with the scan input of ``peak_blocks[2]`` cut, it failed as it must: ``chain 0 breaks after 1515 flops``.
 
 What failed on the way
 ----------------------
