@@ -69,7 +69,7 @@ The RTL of release 1.0 is frozen. Release 1.1 changes it only through eco/rtl.pa
 
 ## Building and testing
 
-The test command is `make ci`. On a clean clone of 5f977e9, with an empty HOME and the release run loading the machine, `.ci/run` passed in 17 min 39 s. It runs the reference-model tests, the four-state reset simulation of both releases, the busy-latency simulation, release 1.0's testbench, release 1.1's testbench with coverage and mutants and the partition's mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. The top's mutants run on release 1.1's RTL, the one that still changes; 1.0's frozen RTL and testbench passed theirs at its release. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. On a clean clone of 5f977e9, with an empty HOME and the release run loading the machine, `.ci/run` passed in 17 min 39 s, and on one of 743950d, which changes only documents, in 16 min 38 s. It runs the reference-model tests, the four-state reset simulation of both releases, the busy-latency simulation, release 1.0's testbench, release 1.1's testbench with coverage and mutants and the partition's mutants through `signoff`, the flow of `ldec_group` through placement with its checks, and `signoff run --early` on both levels. The top's mutants run on release 1.1's RTL, the one that still changes; 1.0's frozen RTL and testbench passed theirs at its release. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
